@@ -1,0 +1,381 @@
+Zouk-BLT design specification
+=============================
+
+Zouk-BLT tracks the baseline of every well of a 36-million-well sensor read at
+200 frames/s. Eight identical slices each take one well-frame per cycle of a
+900 MHz sample clock, which gives the sensor's 7.2 G well-frames/s. The slice is
+hardened once as ``blt_slice`` and placed eight times in the top level
+``zouk_blt``. The top also holds the AHB-Lite register file, the configuration
+and status crossings between the two clocks, and a two-entry register slice on
+every bus between the slices and the south edge. The kit is ASAP7 with its SS,
+TT and FF corners. Port and register details are in the interface
+specification.
+
+Data order
+----------
+
+A slice sees its wells in tiles of 64 wells. A tile is a sequence of 16 quads,
+and a quad is four wells whose frames interleave for a 16-frame group. Cycle
+``4*f + w`` of a quad carries frame ``f`` of well ``w`` (``f`` = 0 to 15,
+``w`` = 0 to 3). A quad is 64 well-frames and a tile 1,024. Well ``w`` of quad
+``q`` is well ``4*q + w`` of the tile. Each visit of a tile gives every well
+exactly 16 frames, after which the tile goes back to DRAM until its next visit.
+
+Each well has two 12-bit dye channels, so a tile has 128 well-channels. Well-
+channel ``n = 2*well + channel`` (0 to 127) is the unit of state. The first
+well-frame of a tile (quad 0, frame 0, well 0) is marked by ``smp_first``.
+
+The working set holds 128 wells in two halves, A and B. One half holds the
+tile being processed while the swapper writes the other half's previous tile
+out to DRAM and reads the next tile in. The roles change at each tile boundary
+without a lost cycle. 36 million wells make 70,312.5 tiles per slice, so four
+of the slices carry 70,313 tiles, which is 72,000,512 cycles in each 80 ms
+frame period. The sample clock is therefore timed at 1.111 ns (900.09 MHz),
+which covers that excess of 7 ppm with 74 ppm to spare.
+
+State word and window
+---------------------
+
+Each well-channel owns a 128-bit state word and a 384-bit window.
+
+.. list-table:: State word
+   :header-rows: 1
+
+   * - bits
+     - field
+     - format
+   * - 11:0
+     - baseline ``B``
+     - unsigned sample units, subtracted from every sample of the visit
+   * - 27:12
+     - variance ``V``
+     - unsigned 12.4 fixed point, saturating at 0xFFFF
+   * - 43:28
+     - block sum ``P``
+     - unsigned, partial sum of the current block, carried between visits
+   * - 127:44
+     - filter tail ``T``
+     - seven 12-bit samples, ``T[j]`` at bits ``44+12*j+11 : 44+12*j``;
+       ``T[0]`` is the oldest and ``T[6]`` the newest
+
+The window holds the last 32 block values ``W[0]`` (oldest) to ``W[31]``
+(newest), value ``W[i]`` at bits ``12*i+11 : 12*i`` of the 384-bit word.
+
+A tile image is 512 beats of 128 bits. For each well-channel ``n`` in order
+0 to 127 it carries the state word, then the window in three beats (beat ``k``
+of the window is window bits ``128*k+127 : 128*k``). ``sti_last`` and
+``sto_last`` mark beat 511.
+
+Processing of one well-channel
+------------------------------
+
+The processing below is exact integer arithmetic, and the reference model
+follows it bit for bit. For each sample ``x`` (12 bits, unsigned) of a
+well-channel, in frame order, with the configuration ``R``, ``K``, ``S`` and
+``VMIN`` in force for the tile:
+
+1. Deviation. ``dev = x - B`` as a 13-bit signed value (-4095 to 4095). This
+   is the corrected sample.
+2. Pulse test. ``pulse = (dev*dev * 256) > (K * V)``. ``K`` has four fraction
+   bits and ``V`` four, so both sides have eight. ``V`` is the value before this
+   sample's update.
+3. Variance update, only where ``pulse`` is 0. With ``D = dev*dev*16 - V``
+   (signed) and the dither ``r`` (below),
+   ``V = min(0xFFFF, max(VMIN, V + floor((D + r) / 2**S)))``. The division is a
+   signed arithmetic shift. A pulse leaves ``V`` unchanged.
+4. Min/max filter. ``lo`` and ``hi`` are the minimum and maximum of
+   ``T[0..6]`` and ``x``; the filter output is ``m = (lo + hi) >> 1``.
+5. Block decimation. In frame 3, the block value is ``b = (P + m) >> 4``, ``P``
+   becomes 0, and the window shifts: ``W[i] = W[i+1]`` for ``i`` = 0 to 30, and
+   ``W[31] = b``. In every other frame, ``P = P + m``. A block therefore sums
+   the filter outputs of frames 4 to 15 of one visit and frames 0 to 3 of the
+   next, which matches the filter's delay of about four frames. ``P`` cannot
+   overflow, since 16 values of 4,095 sum to 65,520.
+6. Quantile. After the window shifts in frame 3, the rank of ``W[i]`` is the
+   number of values ``W[j]`` with ``W[j] < W[i]``, or ``W[j] = W[i]`` and
+   ``j < i``. The ranks are a permutation of 0 to 31. The value of rank ``R``
+   becomes the baseline of the next visit. The current visit keeps its
+   baseline ``B`` for frames 4 to 15.
+7. Tail. ``T[j] = T[j+1]`` for ``j`` = 0 to 5, and ``T[6] = x``.
+
+The state word written back at the end of a visit holds the new baseline, the
+updated ``V``, ``P`` and ``T``, and the shifted window.
+
+Dither
+~~~~~~
+
+The update in step 3 adds a pseudo-random ``r`` of ``S`` bits in place of a
+constant half, so that the mean update is exact at any variance. A constant
+half stalls the variance wherever ``|D| < 2**(S-1)``, which at ``S`` = 7 is a
+variance error of up to 4 counts squared and pulses missed or flagged for good.
+Each slice has a 16-bit linear feedback shift register ``L``, set to 0xACE1 by
+the sample-domain reset. For each processed well-frame, in order of arrival,
+channel 0 takes ``r = L mod 2**S`` and channel 1 takes
+``r = (L >> 8) mod 2**S``, and ``L`` then advances once:
+``L = (L >> 1) | ((L[0] ^ L[2] ^ L[3] ^ L[5]) << 15)``. ``L`` advances for
+every processed well-frame, pulse or not. Discarded samples do not advance it.
+
+Configuration fields
+~~~~~~~~~~~~~~~~~~~~
+
+``R`` (0 to 31) is the order statistic. ``K`` is an unsigned 4.4 multiple
+(0 to 15.9375). ``S`` is the variance shift, 1 to 7; a value of 0 acts as 1.
+``VMIN`` is the variance floor in 12.4 format. With ``K`` below about 6 the
+tracker excludes enough of the noise's tails that the variance settles below
+the true noise variance (at ``K`` = 4, near half of it). This is a property of
+the algorithm, not of its rounding.
+
+A tile is processed with the configuration that the slice holds in the cycle
+in which the tile's first well-frame is accepted at the slice's sample port.
+Every frame of the tile, and every baseline that the tile's blocks produce
+after the tile ends, uses that configuration. A configuration that arrives
+later applies from the next tile's first well-frame.
+
+Slice units and pipeline
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - input stage
+     - two-entry register slice at the ``smp_*`` pins, the frame, well and quad
+       count, and the ``smp_first`` check
+   * - working set
+     - two sets of eight 128-bit state registers, one for the current quad and
+       one prefetched, loaded from and written back to the state macros
+   * - min/max filter
+     - minimum and maximum of the tail and the new sample, and their midrange
+   * - noise tracker
+     - deviation, pulse test and variance update, in a four-cycle loop
+   * - block decimator
+     - block sums and block values
+   * - quantile estimator
+     - window shift, ranks with ``RANK_COMPARATORS`` pairwise comparators, and
+       the new baseline
+   * - swapper
+     - moves tile images between the idle half and the ``sti_*`` and ``sto_*``
+       ports
+   * - result stage
+     - formats corrected samples and pulse flags into a 16-entry FIFO that
+       drives ``res_*``
+
+The sample path is registered at the slice pin (S0). S1 reads the working set
+and subtracts the baseline, S2 squares the deviation and starts the filter
+tree, S3 compares against the threshold, and S4 updates the variance, the block
+sum and the tail. The next sample of the same well-channel reaches S3 four
+cycles after the previous one, so the variance update of one frame must be
+ready for the threshold of the next in four cycles. This loop runs from
+register to register in the working set and does not pass through a macro.
+
+The quantile estimator compares all 496 pairs of the 32 window values,
+``RANK_COMPARATORS`` pairs a cycle, so one window takes ``ceil(496/N)`` cycles.
+Eight windows finish in each 64-cycle quad, so any size from 64 to 128 keeps
+up at full rate. The new baseline goes into the state macro with a write mask,
+and the quad's write-back masks the baseline field, so neither write
+overwrites the other.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - kit cell
+     - per slice
+     - organisation
+   * - window
+     - ``fakeram_256x64``, single port, 16.72 x 42.0 um
+     - 6
+     - three macros per half; the window of well-channel ``n`` is addresses
+       ``2n`` (``W[0]`` to ``W[15]``) and ``2n+1`` (``W[16]`` to ``W[31]``),
+       192 bits each across the three macros
+   * - state
+     - ``fakeregfile_128x64``, one read and one write port, 8.36 x 33.6 um
+     - 4
+     - two macros per half; the state word of well-channel ``n`` is address
+       ``n``, bits 63:0 in one macro and 127:64 in the other
+
+The active half serves the pipeline: per quad, eight state reads, eight
+write-backs, eight baseline writes and 32 window accesses. The idle half serves
+the swapper: per tile, 128 state reads and writes and 256 window reads and
+writes, so the window macros of a swapping half are busy every cycle when both
+streams run at full rate. No macro serves the pipeline and the swapper in the
+same cycle. Each macro sits behind a wrapper, with a behavioural model of the
+LEF's pins for simulation. Both Liberty views are typical only, so figures that
+rest on them are estimates and the macros carry a 10% derate.
+
+Halves, swapping and flush
+--------------------------
+
+Each half is in one of four states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - meaning
+   * - filling
+     - the swapper sends the half's old tile out on ``sto_*`` (if it held one)
+       and writes the next image in from ``sti_*``
+   * - ready
+     - the image is complete and waits for its tile's first well-frame
+   * - active
+     - the pipeline reads and writes the half
+   * - draining
+     - only the old tile's last write-backs, baseline writes and window writes
+       remain
+
+Images arrive on ``sti_*`` in the order in which their tiles will be
+processed, and each is loaded into the next half that becomes free. Images
+leave on ``sto_*`` in the order in which their tiles were processed. A tile's
+image leaves after the tile's last well-frame, whatever follows; it does not
+wait for another image or for more samples. For each entry the swapper reads
+the old tile for ``sto_*`` before the new image may overwrite it, so a stalled
+``sto_*`` also stalls ``sti_*``. No image is sent out for a half that never
+held a tile.
+
+During quad 15 the pipeline prefetches quad 0 of the ready half, so the next
+tile's first well-frame can follow the last of the current tile in the next
+cycle. If no half is ready at the tile boundary, ``smp_ready`` is low until one
+is. The outgoing half drains with the configuration of its own tile.
+
+After the sample-domain reset both halves are filling and hold no tile. The
+slice accepts no sample until it holds a configuration and one complete image.
+The first image then belongs to the first tile that starts with ``smp_first``.
+
+A flush request, written through the register file, acts at the first tile
+boundary after it reaches the slice: after the last well-frame of the tile in
+progress, or at once if no tile is in progress. From then on it holds
+``smp_ready`` low until the image of every tile processed so far has left on
+``sto_*`` in full, and then counts a completed flush in the slice's status. As
+every earlier image leaves on its own, a flush at the end of an acquisition
+sends exactly the last tile's image. A ready image that no sample has touched
+is kept, and the next tile to start with ``smp_first`` uses it. A flush with
+no tile in progress and no image waiting to leave completes at once and sends
+nothing.
+
+Framing
+-------
+
+The input stage counts well, frame and quad. A well-frame is at a tile's first
+position when the count is at quad 0, frame 0, well 0.
+
+- After the sample-domain reset, and after a framing error, the slice is
+  searching. While searching, it accepts and discards every sample with
+  ``smp_first`` = 0, and the first sample with ``smp_first`` = 1 starts a tile.
+  Discarded samples produce no result and change no state.
+- A sample with ``smp_first`` = 0 at a tile's first position is a framing
+  error. It is discarded and the slice searches.
+- A sample with ``smp_first`` = 1 at any other position is a framing error. It
+  is processed at the counted position, and the tile runs to its end by count,
+  so every image stays whole. The slice then searches, so a sensor that
+  restarted its tile is found again at its next ``smp_first``.
+
+Each framing error adds one to the slice's framing error count. Discarded
+samples while searching are not counted.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``sample_clk``
+     - 1.111 ns (900 MHz)
+     - slices, port registers, configuration copy, status collection
+   * - ``hclk``
+     - 2.0 ns (500 MHz)
+     - AHB-Lite register file
+
+The two clocks are asynchronous. In mode ``shift`` both run at 10 ns and
+``scan_en`` is 1; mode ``func`` has ``scan_en`` at 0.
+
+``sample_rst_n`` is asserted asynchronously and released through a two-flop
+synchroniser in each slice and in the top. ``hresetn`` is released on an
+``hclk`` edge by the AHB-Lite system, so the register file uses it directly as
+a synchronous reset and answers an access in the first cycle after it. Every
+other flop uses its domain's reset synchronously, because ASAP7 has no scan
+flop with an asynchronous reset. Every ready and valid output is gated by the
+asynchronously asserted reset, so no port completes a transfer while the logic
+behind it is in reset. The synchronisers' own stages and the crossings' held
+data have no reset.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+
+   * - reset
+     - minimum
+     - what it must cover
+   * - ``sample_rst_n``
+     - 16 ``sample_clk`` cycles
+     - the reset synchroniser, the registered reset tree and the synchronous
+       reset of every sample-domain pipeline
+   * - ``hresetn``
+     - 4 ``hclk`` cycles
+     - the register file and the hclk side of both crossings
+
+A reset of one domain alone affects only that domain. After ``sample_rst_n``
+alone, the slices lose their images, state and configuration copy. They ask
+for the configuration again, get the values that the register file holds, and
+start searching for ``smp_first`` once an image is loaded. After ``hresetn``
+alone, the register file returns to its reset values and these are sent to the
+sample domain, which applies them from the next tile's first well-frame. The
+status copy is refilled within a few status transfers.
+
+Configuration and status crossings
+----------------------------------
+
+Configuration crosses from ``hclk`` to ``sample_clk`` as held data with a
+four-phase request and acknowledge, each synchronised by two flops. The held
+data loads only when a transfer starts and is stable until its acknowledge
+returns, and it has no reset, so a reset of either side during a transfer
+cannot mix old and cleared bits. A transfer starts when the register file has
+a change not yet sent, or when the sample domain reports that it holds no
+configuration, and no transfer is in flight. The acknowledge synchronisers
+have no reset, so after ``hresetn`` a transfer still in flight is seen to
+finish before the next starts. The sample domain holds ``smp_ready`` low until
+it has received a configuration since its last reset. So after either reset
+one transfer is made, whatever the history. Status crosses back in the same way
+and repeats without pause.
+
+Ports and budgets
+-----------------
+
+Top-level buses are packed by slice: slice ``i`` owns bits ``[i*W +: W]``. The
+interface specification lists every port. Port drivers are
+``BUFx4_ASAP7_75t_R`` and loads 5 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - budget each way
+   * - sample
+     - 390 ps
+   * - result
+     - 450 ps
+   * - state-in and state-out
+     - 550 ps
+   * - AHB-Lite
+     - 900 ps
+   * - every port in mode ``shift``
+     - 3.0 ns
+
+Every registered stage of a valid/ready bus, in the top and at the slice pins,
+is a two-entry register slice with a registered ready, so a falling ready loses
+no beat and a full-rate stream needs no gap.
+
+Latency
+-------
+
+Sample in to result out passes the top's input register, the slice's S0 to S4,
+the result stage and its FIFO, the slice's output register and the top's
+output register. The limit of 11 cycles, from a sample accepted at the top's
+port to its result valid there, holds with ``res_ready`` high and the result
+FIFO empty. A stall of the result stream adds the FIFO's occupancy.
