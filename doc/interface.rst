@@ -141,8 +141,8 @@ Stream behaviour
 - The state-in stream carries whole images in the order of their tiles. A
   beat is taken only into a free half, so ``sti_ready`` is low while both halves
   hold tiles that have not left. ``sti_last`` on a beat other than 511, or
-  missing on beat 511, counts an image error; the beat count, not ``sti_last``,
-  decides where an image ends.
+  missing on beat 511, counts an image error for that beat; the beat count,
+  not ``sti_last``, decides where an image ends.
 - The state-out stream carries one whole image for every tile processed, in
   order, and nothing for a half that never held a tile.
 - With ``res_ready`` and ``sto_ready`` held high and images supplied ahead of
@@ -157,7 +157,7 @@ The register file answers with no wait states: ``hreadyout`` is always 1 and
 end of its data phase, and only with ``hsize`` = 2 (word); other sizes are
 ignored. A read returns the whole word whatever its size, so a read right after
 a write to the same register returns the written value. ``haddr[1:0]`` is
-ignored. Unlisted addresses read 0 and ignore writes. The register file answers
+ignored. Unlisted addresses and unlisted bits read 0 and ignore writes. The register file answers
 a transfer whose address phase is the first cycle after ``hresetn`` rises.
 
 .. list-table::
@@ -257,6 +257,13 @@ following sample-domain ports to the top.
      - 1
      - one-cycle pulse for each image error
 
+The tile start is the cycle in which a tile's first well-frame is accepted
+at the slice's sample port. The slice copies ``cfg_*`` in that cycle, and the
+whole tile, including the baselines that its blocks produce after it ends, is
+processed with that copy. Thresholds are formed from the copy and the variance
+at each frame, so no threshold from an earlier configuration survives into a
+tile.
+
 Every ``sts_*`` output is registered. ``smp_ready``, ``res_valid``,
 ``sti_ready`` and ``sto_valid`` are gated by ``sample_rst_n`` at both levels.
 
@@ -287,6 +294,8 @@ Requests that meet
        is free, as the clocks are asynchronous); the next tile has the new one
    * - ``FLUSH`` written again while a request is pending
      - the requests merge into one flush
+   * - ``cfg_flush`` while the slice's own flush is pending
+     - merged into that flush
    * - flush request and a tile in progress
      - the flush waits for the tile's last well-frame and sends that image
    * - flush request with a ready, untouched image

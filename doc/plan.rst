@@ -84,13 +84,16 @@ well-channel, in frame order, with the configuration ``R``, ``K``, ``S`` and
    ``V = min(0xFFFF, max(VMIN, V + floor((D + r) / 2**S)))``. The division is a
    signed arithmetic shift. A pulse leaves ``V`` unchanged.
 4. Min/max filter. ``lo`` and ``hi`` are the minimum and maximum of
-   ``T[0..6]`` and ``x``; the filter output is ``m = (lo + hi) >> 1``.
-5. Block decimation. In frame 3, the block value is ``b = (P + m) >> 4``, ``P``
-   becomes 0, and the window shifts: ``W[i] = W[i+1]`` for ``i`` = 0 to 30, and
-   ``W[31] = b``. In every other frame, ``P = P + m``. A block therefore sums
-   the filter outputs of frames 4 to 15 of one visit and frames 0 to 3 of the
-   next, which matches the filter's delay of about four frames. ``P`` cannot
-   overflow, since 16 values of 4,095 sum to 65,520.
+   ``T[0..6]`` and ``x``; the filter output is ``m = (lo + hi + 1) >> 1``.
+5. Block decimation. In frame 3, the block value is
+   ``b = (P + m + 8) >> 4``, ``P`` becomes 0, and the window shifts:
+   ``W[i] = W[i+1]`` for ``i`` = 0 to 30, and ``W[31] = b``. In every other
+   frame, ``P = P + m``. A block therefore sums the filter outputs of frames 4
+   to 15 of one visit and frames 0 to 3 of the next, which matches the filter's
+   delay of about four frames. ``P`` never overflows from a consistent image,
+   since it holds at most 15 values of 4,095 (61,425). With an image whose
+   ``P`` exceeds 12 x 4,095, ``P`` is kept modulo 2**16 and ``b`` keeps its low 12
+   bits.
 6. Quantile. After the window shifts in frame 3, the rank of ``W[i]`` is the
    number of values ``W[j]`` with ``W[j] < W[i]``, or ``W[j] = W[i]`` and
    ``j < i``. The ranks are a permutation of 0 to 31. The value of rank ``R``
@@ -114,6 +117,13 @@ channel 0 takes ``r = L mod 2**S`` and channel 1 takes
 ``r = (L >> 8) mod 2**S``, and ``L`` then advances once:
 ``L = (L >> 1) | ((L[0] ^ L[2] ^ L[3] ^ L[5]) << 15)``. ``L`` advances for
 every processed well-frame, pulse or not. Discarded samples do not advance it.
+
+The midrange and the block value round to nearest. Rounding both down, with a
+lower quantile after them, would settle the baseline one count under an
+integer noise level, and the variance at 1 LSB of noise would then read about
+80% high. On a level halfway between two codes the baseline is still a whole
+code, so at 1 LSB of noise the variance reads about a quarter of a count
+squared high.
 
 Configuration fields
 ~~~~~~~~~~~~~~~~~~~~

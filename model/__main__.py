@@ -1,0 +1,5 @@
+import sys
+
+from model.case_file import main
+
+sys.exit(main())
