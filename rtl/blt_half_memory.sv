@@ -23,7 +23,6 @@ module blt_half_memory #(
   output logic [127:0]     state_rdata,
 
   input  logic             baseline_wen,
-  input  logic             baseline_half,
   input  logic [6:0]       baseline_addr,
   input  logic [11:0]      baseline_value,
   input  logic             writeback_wen,
@@ -38,7 +37,6 @@ module blt_half_memory #(
   // a filling half belongs to the swapper, any other to the pipeline
   wire sequencer_here = sequencer_ce && sequencer_half == HALF;
   wire fetch_here = fetch_ren && fetch_half == HALF;
-  wire baseline_here = baseline_wen && baseline_half == HALF;
   wire writeback_here = writeback_wen && writeback_half == HALF;
 
   // window macros
@@ -63,9 +61,9 @@ module blt_half_memory #(
   logic [63:0] high_wdata;
 
   assign read_addr = filling ? swapper_state_raddr : fetch_addr;
-  assign low_waddr = filling ? swapper_state_waddr : (baseline_here ? baseline_addr : writeback_addr);
-  assign low_wdata = filling ? swapper_state_wdata[63:0] : (baseline_here ? {52'd0, baseline_value} : writeback_wdata[63:0]);
-  assign low_wmask = {{52{filling || !baseline_here}}, {12{filling || baseline_here}}};
+  assign low_waddr = filling ? swapper_state_waddr : (baseline_wen ? baseline_addr : writeback_addr);
+  assign low_wdata = filling ? swapper_state_wdata[63:0] : (baseline_wen ? {52'd0, baseline_value} : writeback_wdata[63:0]);
+  assign low_wmask = {{52{filling || !baseline_wen}}, {12{filling || baseline_wen}}};
   assign high_waddr = filling ? swapper_state_waddr : writeback_addr;
   assign high_wdata = filling ? swapper_state_wdata[127:64] : writeback_wdata[127:64];
 
@@ -74,7 +72,7 @@ module blt_half_memory #(
     .ren   (filling ? swapper_state_ren : fetch_here),
     .raddr (read_addr),
     .rdata (state_rdata[63:0]),
-    .wen   (filling ? swapper_state_wen : (baseline_here || writeback_here)),
+    .wen   (filling ? swapper_state_wen : (baseline_wen || writeback_here)),
     .waddr (low_waddr),
     .wdata (low_wdata),
     .wmask (low_wmask)

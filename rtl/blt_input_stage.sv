@@ -2,6 +2,7 @@ module blt_input_stage (
   input  logic             clk,
   input  logic             srst,
   input  logic             sample_rst_n,
+  input  logic             scan_en,
 
   input  logic             smp_valid,
   output logic             smp_ready,
@@ -66,6 +67,7 @@ module blt_input_stage (
   ) u_pin_slice (
     .clk       (clk),
     .srst      (srst),
+    .scan_en   (scan_en),
     .in_valid  (pin_in_valid),
     .in_ready  (pin_in_ready),
     .in_data   (pin_in_data),

@@ -8,13 +8,15 @@ module blt_noise_tracker (
   input  logic [6:0]  s3_dither,
   input  logic [15:0] s3_vmin,
   input  logic [15:0] s4_vmin,
-  output logic [12:0] s3_deviation,
-  output logic        s3_pulse,
+  output logic [12:0] s4_deviation,
+  output logic        s4_pulse,
   output logic [15:0] s4_variance_next
 );
 
   // S1: deviation
   logic [12:0] s2_deviation;
+  logic [12:0] s3_deviation;
+  logic        s3_pulse;
   logic [15:0] s2_variance;
 
   always_ff @(posedge clk) begin
@@ -93,7 +95,6 @@ module blt_noise_tracker (
   logic signed [21:0] difference;
   logic signed [20:0] step;
   logic signed [16:0] margin;
-  logic               s4_pulse;
   logic signed [20:0] s4_step;
   logic [15:0]        s4_variance;
   logic signed [16:0] s4_margin;
@@ -112,6 +113,7 @@ module blt_noise_tracker (
 
   always_ff @(posedge clk) begin
     s4_pulse <= s3_pulse;
+    s4_deviation <= s3_deviation;
     s4_step <= step;
     s4_variance <= s3_variance;
     s4_margin <= margin;

@@ -22,21 +22,21 @@ module blt_quantile #(
   localparam int EXTRAS = RANK_COMPARATORS % VALUES;
   localparam int LANES = 2 * GROUPS + (EXTRAS > 0 ? 2 : 0);
 
-  // An out-of-range size instantiates a module that does not exist, so
-  // every tool stops at elaboration. The same holds for a schedule that
-  // misses a pair or gives one value two events on one lane.
+  // an out-of-range size instantiates a module that does not exist, so
+  // every tool stops at elaboration; so does a schedule that misses a pair
+  // or gives one value two events on one lane
   if (RANK_COMPARATORS < 64 || RANK_COMPARATORS > 128) begin : g_size_check
     blt_quantile_rank_comparators_out_of_range u_error ();
   end
 
   // schedule
   //
-  // Pair (i, (i + d) mod 32) has owner i and distance d. Distances 1 to 15
+  // pair (i, (i + d) mod 32) has owner i and distance d; distances 1 to 15
   // are full classes of 32 pairs and distance 16 is half a class (owners 0
-  // to 15). Comparator 32*g + i always has owner i, and in phase p takes
-  // class p*GROUPS + g, so only its partner operand is multiplexed. The
+  // to 15). comparator 32*g + i always has owner i and in phase p takes
+  // class p*GROUPS + g, so only its partner operand is multiplexed. the
   // classes left over go to the EXTRAS comparators in class order, and the
-  // last half class fills a free group phase if they have no room.
+  // last half class fills a free group phase if they have no room
 
   function automatic int group_classes();
     int classes;
@@ -164,9 +164,9 @@ module blt_quantile #(
 
   // control
   //
-  // stage_q[k] is set k+1 cycles after a window is accepted. Compare phase
-  // p is stage p, its count follows in stage p+1, and the value is selected
-  // in stage PHASES+1.
+  // stage_q[k] is set k+1 cycles after a window is accepted: compare phase
+  // p is stage p, its count follows in stage p+1 and the value is selected
+  // in stage PHASES+1
 
   logic [PHASES+1:0] stage_q;
   logic              ready_q;
@@ -193,9 +193,8 @@ module blt_quantile #(
 
   // window registers
   //
-  // The window under comparison moves to the hold register after its last
-  // phase, so the next one can load while the ranks finish and the value is
-  // selected.
+  // the window moves to the hold register after its last phase, so the next
+  // one can load while the ranks finish and the value is selected
 
   logic [VALUES*WIDTH-1:0] window_q;
   logic [VALUES*WIDTH-1:0] hold_q;
@@ -225,9 +224,9 @@ module blt_quantile #(
   logic [RANK_COMPARATORS-1:0] precede;
   logic [RANK_COMPARATORS-1:0] precede_q;
 
-  // In phase p every group reads its partners from the window rotated by
+  // in phase p every group reads its partners from the window rotated by
   // p*GROUPS values, group g with a further fixed offset of g+1, so one
-  // shared mux serves all groups.
+  // shared mux serves all groups
   function automatic bit group_phase_active(int phase);
     for (int slot = 0; slot < VALUES * GROUPS; slot++) begin
       if (pair_code(slot, phase) >= 0) begin
@@ -316,8 +315,8 @@ module blt_quantile #(
 
   // rank counters
   //
-  // Each value gets at most one event per lane and phase. An owner event
-  // counts precede, a partner event counts its inverse.
+  // each value gets at most one event per lane and phase; an owner event
+  // counts precede and a partner event its inverse
 
   logic [VALUES-1:0][4:0] rank_count_q;
   logic [VALUES-1:0]      match;

@@ -19,8 +19,7 @@ module blt_quantile_sequencer #(
   output logic [191:0]     window_wdata,
   input  logic [1:0][191:0] window_rdata,
 
-  output logic             baseline_wen,
-  output logic             baseline_half,
+  output logic [1:0]       baseline_wen,
   output logic [6:0]       baseline_addr,
   output logic [11:0]      baseline_value,
 
@@ -165,17 +164,17 @@ module blt_quantile_sequencer #(
     .out_tag   (result_tag)
   );
 
-  // baseline write, registered
+  // baseline write, registered with an enable for each half
   always_ff @(posedge clk) begin
     if (srst) begin
-      baseline_wen <= 1'b0;
+      baseline_wen <= 2'b00;
     end else begin
-      baseline_wen <= result_valid;
+      baseline_wen[0] <= result_valid && !result_tag[7];
+      baseline_wen[1] <= result_valid && result_tag[7];
     end
   end
 
   always_ff @(posedge clk) begin
-    baseline_half <= result_tag[7];
     baseline_addr <= result_tag[6:0];
     baseline_value <= result_value;
   end
@@ -185,7 +184,7 @@ module blt_quantile_sequencer #(
     logic [4:0] pending;
 
     wire added = block_valid && block_half == h;
-    wire written = baseline_wen && baseline_half == h;
+    wire written = baseline_wen[h];
 
     always_ff @(posedge clk) begin
       if (srst) begin

@@ -3,6 +3,7 @@ module blt_reg_slice #(
 ) (
   input  logic             clk,
   input  logic             srst,
+  input  logic             scan_en,
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -44,13 +45,30 @@ module blt_reg_slice #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_load) begin
-      out_data <= skid_valid ? skid_data : in_data;
-    end
-    if (in_take && !out_load) begin
-      skid_data <= in_data;
-    end
+  // data registers load only with a new beat
+  logic out_clk;
+  logic skid_clk;
+
+  blt_clock_gate u_out_gate (
+    .clk     (clk),
+    .enable  (out_load && (skid_valid || in_take)),
+    .scan_en (scan_en),
+    .gclk    (out_clk)
+  );
+
+  blt_clock_gate u_skid_gate (
+    .clk     (clk),
+    .enable  (in_take && !out_load),
+    .scan_en (scan_en),
+    .gclk    (skid_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_data <= skid_valid ? skid_data : in_data;
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= in_data;
   end
 
 endmodule

@@ -79,6 +79,7 @@ module blt_result_stage (
   ) u_out_slice (
     .clk       (clk),
     .srst      (srst),
+    .scan_en   (scan_en),
     .in_valid  (head_valid),
     .in_ready  (slice_ready),
     .in_data   (head),

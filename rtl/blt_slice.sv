@@ -1,5 +1,5 @@
 module blt_slice #(
-  parameter int RANK_COMPARATORS = 96
+  parameter int RANK_COMPARATORS = 64
 ) (
   input  logic         sample_clk,
   input  logic         sample_rst_n,
@@ -85,6 +85,7 @@ module blt_slice #(
     .clk              (clk),
     .srst             (srst),
     .sample_rst_n     (sample_rst_n),
+    .scan_en          (scan_en),
     .smp_valid        (smp_valid),
     .smp_ready        (smp_ready),
     .smp_first        (smp_first),
@@ -141,6 +142,11 @@ module blt_slice #(
   logic       s4_valid;
   logic       s4_bank;
   logic       s4_half;
+  logic [1:0] s4_well;
+  logic [3:0] s4_quad;
+  logic       s4_block_end;
+  logic       s4_frame_first;
+  logic       s4_tile_first;
   logic       s4_quad_last;
 
   always_ff @(posedge clk) begin
@@ -170,6 +176,11 @@ module blt_slice #(
     s3_tile_first <= s2_tile_first;
     s4_bank <= s3_bank;
     s4_half <= s3_half;
+    s4_well <= s3_well;
+    s4_quad <= s3_quad;
+    s4_block_end <= s3_frame == 4'd3;
+    s4_frame_first <= s3_frame == 4'd0;
+    s4_tile_first <= s3_tile_first;
     s4_quad_last <= s3_frame == 4'd15 && s3_well == 2'd3;
   end
 
@@ -189,8 +200,7 @@ module blt_slice #(
   logic              writeback_half;
   logic [6:0]        writeback_addr;
   logic [127:0]      writeback_wdata;
-  logic              baseline_wen;
-  logic              baseline_half;
+  logic [1:0]        baseline_wen;
   logic [6:0]        baseline_addr;
   logic [11:0]       baseline_value;
   logic [1:0]        working_busy;
@@ -229,7 +239,6 @@ module blt_slice #(
     .writeback_addr    (writeback_addr),
     .writeback_wdata   (writeback_wdata),
     .baseline_wen      (baseline_wen),
-    .baseline_half     (baseline_half),
     .half_busy         (working_busy)
   );
 
@@ -237,11 +246,11 @@ module blt_slice #(
   /* verilator lint_off UNUSEDSIGNAL */
   logic [15:0]      dither;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [1:0][12:0] s3_deviation;
-  logic [1:0]       s3_pulse;
+  logic [1:0][12:0] s4_deviation;
+  logic [1:0]       s4_pulse;
   logic [1:0][11:0] s3_low;
   logic [1:0][11:0] s3_high;
-  logic [1:0][11:0] block_value;
+  logic [1:0][11:0] s4_block_value;
 
   // K and S are taken from the tile's copy one stage early, off the paths
   // of the multiplier and the shifter
@@ -257,7 +266,7 @@ module blt_slice #(
 
   wire [15:0] s3_vmin = half_vmin[s3_half];
   wire [15:0] s4_vmin = half_vmin[s4_half];
-  wire        block_end = s3_frame == 4'd3;
+  wire        s3_block_end = s3_frame == 4'd3;
 
   blt_dither u_dither (
     .clk     (clk),
@@ -279,8 +288,8 @@ module blt_slice #(
       .s3_dither        (dither[8 * c +: 7]),
       .s3_vmin          (s3_vmin),
       .s4_vmin          (s4_vmin),
-      .s3_deviation     (s3_deviation[c]),
-      .s3_pulse         (s3_pulse[c]),
+      .s4_deviation     (s4_deviation[c]),
+      .s4_pulse         (s4_pulse[c]),
       .s4_variance_next (s4_variance_next[c])
     );
 
@@ -293,12 +302,13 @@ module blt_slice #(
     );
 
     blt_block_decimator u_block_decimator (
-      .block_sum      (s3_block_sum[c]),
-      .low            (s3_low[c]),
-      .high           (s3_high[c]),
-      .block_end      (block_end),
-      .block_sum_next (s3_block_sum_next[c]),
-      .block_value    (block_value[c])
+      .clk               (clk),
+      .s3_block_sum      (s3_block_sum[c]),
+      .s3_low            (s3_low[c]),
+      .s3_high           (s3_high[c]),
+      .s3_block_end      (s3_block_end),
+      .s3_block_sum_next (s3_block_sum_next[c]),
+      .s4_block_value    (s4_block_value[c])
     );
   end
 
@@ -316,11 +326,11 @@ module blt_slice #(
     .clk            (clk),
     .srst           (srst),
     .scan_en        (scan_en),
-    .block_valid    (s3_valid && block_end),
-    .block_half     (s3_half),
-    .block_quad     (s3_quad),
-    .block_well     (s3_well),
-    .block_value    (block_value),
+    .block_valid    (s4_valid && s4_block_end),
+    .block_half     (s4_half),
+    .block_quad     (s4_quad),
+    .block_well     (s4_well),
+    .block_value    (s4_block_value),
     .half_rank      (half_rank),
     .window_ce      (sequencer_ce),
     .window_we      (sequencer_we),
@@ -329,7 +339,6 @@ module blt_slice #(
     .window_wdata   (sequencer_wdata),
     .window_rdata   (sequencer_rdata),
     .baseline_wen   (baseline_wen),
-    .baseline_half  (baseline_half),
     .baseline_addr  (baseline_addr),
     .baseline_value (baseline_value),
     .half_busy      (sequencer_busy)
@@ -408,8 +417,7 @@ module blt_slice #(
       .swapper_state_ren    (swapper_ren[h]),
       .swapper_state_raddr  (swapper_raddr),
       .state_rdata     (state_rdata[h]),
-      .baseline_wen    (baseline_wen),
-      .baseline_half   (baseline_half),
+      .baseline_wen    (baseline_wen[h]),
       .baseline_addr   (baseline_addr),
       .baseline_value  (baseline_value),
       .writeback_wen   (writeback_wen),
@@ -427,7 +435,7 @@ module blt_slice #(
   // result stage
   logic [31:0] result_word;
 
-  assign result_word = {s3_tile_first, s3_frame == 4'd0, s3_well, s3_pulse[1], s3_deviation[1], s3_pulse[0], s3_deviation[0]};
+  assign result_word = {s4_tile_first, s4_frame_first, s4_well, s4_pulse[1], s4_deviation[1], s4_pulse[0], s4_deviation[0]};
 
   blt_result_stage u_result_stage (
     .clk          (clk),
@@ -436,7 +444,7 @@ module blt_slice #(
     .scan_en      (scan_en),
     .take_credit  (admit),
     .credit_ok    (credit_ok),
-    .write_valid  (s3_valid),
+    .write_valid  (s4_valid),
     .write_data   (result_word),
     .res_valid    (res_valid),
     .res_ready    (res_ready),

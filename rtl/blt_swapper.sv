@@ -75,6 +75,7 @@ module blt_swapper (
   ) u_in_slice (
     .clk       (clk),
     .srst      (srst),
+    .scan_en   (scan_en),
     .in_valid  (sti_valid && sample_rst_n),
     .in_ready  (in_slice_ready),
     .in_data   ({sti_last, sti_data}),
@@ -88,6 +89,7 @@ module blt_swapper (
   ) u_out_slice (
     .clk       (clk),
     .srst      (srst),
+    .scan_en   (scan_en),
     .in_valid  (out_offer),
     .in_ready  (out_slice_ready),
     .in_data   ({out_final, out_word}),

@@ -37,8 +37,7 @@ module blt_working_set (
   output logic              writeback_half,
   output logic [6:0]        writeback_addr,
   output logic [127:0]      writeback_wdata,
-  input  logic              baseline_wen,
-  input  logic              baseline_half,
+  input  logic [1:0]        baseline_wen,
 
   output logic [1:0]        half_busy
 );
@@ -79,7 +78,7 @@ module blt_working_set (
   wire [3:0] target_quad = follow_tile ? 4'd0 : follow_quad;
   wire fetch_start = !fetching && bank_state[spare] == FREE && (!follow_tile || next_ready);
   wire writeback_active = bank_state[writeback_bank] == WRITEBACK;
-  wire writeback_grant = !(baseline_wen && baseline_half == bank_half[writeback_bank]);
+  wire writeback_grant = !baseline_wen[bank_half[writeback_bank]];
 
   assign next_bank_loaded = bank_state[spare] == LOADED;
   assign s1_bank = current;

@@ -145,6 +145,7 @@ module zouk_blt (
     ) u_smp (
       .clk       (sample_clk),
       .srst      (srst),
+      .scan_en   (scan_en),
       .in_valid  (smp_valid[i] && smp_open[i]),
       .in_ready  (port_smp_ready[i]),
       .in_data   ({smp_first[i], smp_data[24 * i +: 24]}),
@@ -158,6 +159,7 @@ module zouk_blt (
     ) u_res (
       .clk       (sample_clk),
       .srst      (srst),
+      .scan_en   (scan_en),
       .in_valid  (slice_res_valid[i]),
       .in_ready  (slice_res_ready[i]),
       .in_data   (slice_res_data[32 * i +: 32]),
@@ -171,6 +173,7 @@ module zouk_blt (
     ) u_sti (
       .clk       (sample_clk),
       .srst      (srst),
+      .scan_en   (scan_en),
       .in_valid  (sti_valid[i]),
       .in_ready  (port_sti_ready[i]),
       .in_data   ({sti_last[i], sti_data[128 * i +: 128]}),
@@ -184,6 +187,7 @@ module zouk_blt (
     ) u_sto (
       .clk       (sample_clk),
       .srst      (srst),
+      .scan_en   (scan_en),
       .in_valid  (slice_sto_valid[i]),
       .in_ready  (slice_sto_ready[i]),
       .in_data   ({slice_sto_last[i], slice_sto_data[128 * i +: 128]}),

@@ -236,14 +236,6 @@ module blt_slice_tb;
     if (sti_valid && sti_ready) begin
       beats_accepted++;
     end
-    if ((cfg_flush || sts_flush_done || sts_tile_out) && $test$plusargs("trace_flush")) begin
-      $display("flush cycle %0d request %0b done %0b tile out %0b samples %0d", cycle, cfg_flush, sts_flush_done,
-               sts_tile_out, samples_accepted);
-    end
-    if (smp_valid && !smp_ready && first_sample_cycle >= 0 && $test$plusargs("trace_stall")) begin
-      $display("stall cycle %0d sample %0d accept %0b half %0b ready %0b loaded %0b credit %0b", cycle, samples_accepted,
-               dut.u_input_stage.accept_enable, dut.next_half, dut.next_ready, dut.next_bank_loaded, dut.credit_ok);
-    end
   end
 
   // reset barrier between the two drivers
@@ -379,14 +371,23 @@ module blt_slice_tb;
     end
   end
 
+  // drain and swap lengths of the halves
   logic [1:0][1:0] half_state_seen;
+  longint          half_since[2];
+  longint          drain_longest = 0;
+  longint          swap_longest = 0;
 
   always @(posedge clk) begin
-    if ($test$plusargs("trace_halves")) begin
-      for (int h = 0; h < 2; h++) begin
-        if (dut.u_swapper.half_state[h] != half_state_seen[h]) begin
-          $display("half %0d state %0d cycle %0d", h, dut.u_swapper.half_state[h], cycle);
+    for (int h = 0; h < 2; h++) begin
+      if (rst_n && dut.u_swapper.half_state[h] != half_state_seen[h]) begin
+        if (half_state_seen[h] == 2'd3 && cycle - half_since[h] > drain_longest) begin
+          drain_longest = cycle - half_since[h];
         end
+        if (half_state_seen[h] == 2'd0 && dut.u_swapper.holds_tile[h] == 1'b0 && half_since[h] > 0
+            && cycle - half_since[h] > swap_longest) begin
+          swap_longest = cycle - half_since[h];
+        end
+        half_since[h] = cycle;
       end
     end
     half_state_seen <= dut.u_swapper.half_state;
@@ -405,7 +406,7 @@ module blt_slice_tb;
             $display("FAIL cycle %0d: prefetch reads filling half %0d", cycle, h);
             errors++;
           end
-          if (dut.baseline_wen && dut.baseline_half == 1'(h)) begin
+          if (dut.baseline_wen[h]) begin
             $display("FAIL cycle %0d: baseline write to filling half %0d", cycle, h);
             errors++;
           end
@@ -420,7 +421,7 @@ module blt_slice_tb;
           end
         end
       end
-      if (dut.baseline_wen && dut.writeback_wen && dut.baseline_half == dut.writeback_half) begin
+      if (dut.writeback_wen && dut.baseline_wen[dut.writeback_half]) begin
         $display("FAIL cycle %0d: baseline write and write-back meet", cycle);
         errors++;
       end
@@ -527,6 +528,7 @@ module blt_slice_tb;
     if (last_sample_cycle > first_sample_cycle) begin
       $display("- bench_well_frames_per_cycle %0.4f", real'(samples_accepted) / real'(last_sample_cycle - first_sample_cycle + 1));
     end
+    $display("- longest drain %0d cycles, longest filling %0d cycles", drain_longest, swap_longest);
     if (accept_cycles.size() == result_cycles.size() && result_cycles.size() > 0) begin
       longint worst;
       worst = 0;

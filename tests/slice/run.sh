@@ -7,11 +7,14 @@ comparators=${RANK_COMPARATORS:-96}
 build=build/slice/n$comparators
 result=PASS
 
+# the clock gate cell is simulated from the kit's own model, read in place
+cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
 mkdir -p "$build"
-if ! verilator --binary --timing -j 4 --timescale 1ns/1ps --top-module blt_slice_tb -GRANK_COMPARATORS=$comparators \
-    --Mdir "$build/obj" -o blt_slice_tb \
-    rtl/blt_*.sv tb/macros/fakeram_256x64.sv tb/macros/fakeregfile_128x64.sv \
-    build/slice/ICGx1_ASAP7_75t_R.sv tests/slice/blt_slice_tb.sv > "$build/build.log" 2>&1; then
+if ! verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal --top-module blt_slice_tb \
+    -GRANK_COMPARATORS=$comparators --Mdir "$build/obj" -o blt_slice_tb \
+    rtl/blt_*.sv tb/macros/fakeram_256x64.sv tb/macros/fakeregfile_128x64.sv "$cells" \
+    tests/slice/blt_slice_tb.sv > "$build/build.log" 2>&1; then
   echo "build failed, see $build/build.log"
   exit 1
 fi

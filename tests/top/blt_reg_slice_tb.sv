@@ -19,6 +19,7 @@ module blt_reg_slice_tb;
   ) dut (
     .clk       (clk),
     .srst      (srst),
+    .scan_en   (1'b0),
     .in_valid  (in_valid),
     .in_ready  (in_ready),
     .in_data   (in_data),
