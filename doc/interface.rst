@@ -147,6 +147,8 @@ Stream behaviour
   order, and nothing for a half that never held a tile.
 - With ``res_ready`` and ``sto_ready`` held high and images supplied ahead of
   need, a slice accepts one well-frame in every cycle across tile boundaries.
+- With ``sti_valid`` and ``sto_ready`` held high, a swap moves one beat each
+  way in every cycle, from the first state-out beat of an image to its last.
 
 AHB-Lite register file
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -479,16 +479,22 @@ module zouk_tb;
 
   // tests
   task automatic test_workload();
+    localparam int TILES = 7;
     real rate = 1.0e9;
     for (int i = 0; i < SLICES; i++) begin
       lanes[i].make_profile(1);
       lanes[i].make_memory(2);
+      lanes[i].full_rate_check = 1;
+      // the image that follows the last tile into its half stops part-way, at a different beat in each
+      // slice, and the last tile's image must leave all the same
+      lanes[i].sti_stop_serial = TILES + 1;
+      lanes[i].sti_stop_beat = 5 + i;
     end
     set_streams(0, 0, 0, 0);
     measure_latency = 1;
     power_up();
     start_images();
-    start_sources(7);
+    start_sources(TILES);
     wait_sources_stopped(20000);
     wait_idle(4000);
     for (int i = 0; i < SLICES; i++) begin
@@ -511,6 +517,11 @@ module zouk_tb;
           latency = lanes[i].latency_max;
       $display("FIGURE well_frames_per_cycle %0.4f", rate);
       $display("FIGURE latency_cycles %0d", latency);
+      // throughput and latency limits
+      if (rate < 1.0)
+        fail($sformatf("%0.4f well-frames per cycle across tile boundaries, below one", rate));
+      if (latency > 11)
+        fail($sformatf("latency of %0d cycles from sample to result, above 11", latency));
     end
     finish_run();
   endtask
@@ -541,7 +552,10 @@ module zouk_tb;
     finish_run();
   endtask
 
+  bit status_read_first = 0;
+
   // hresetn for its minimum length, with a write and a read of CONFIG, or a read alone, in its first cycle
+  // (every other read alone is of STATUS, and CONFIG follows it)
   task automatic ahb_reset_with_access(input bit write_first);
     bit [31:0] value;
     int ignored;
@@ -561,12 +575,25 @@ module zouk_tb;
       if (value !== config_register)
         fail($sformatf("CONFIG written in the first cycle after hresetn and read in the next: expected 0x%08h got 0x%08h",
                        config_register, value));
+    end else if (status_read_first) begin
+      // the copy is cleared, and no status transfer can cross in one cycle
+      int lane = random.below(SLICES);
+      first = master.post(0, STATUS + 12'(4 * lane), 0);
+      second = master.post(0, CONFIG, 0);
+      master.collect(first, value);
+      if (value !== 32'h0)
+        fail($sformatf("STATUS[%0d] read in the first cycle after hresetn: expected 0 got 0x%08h", lane, value));
+      master.collect(second, value);
+      if (value !== CONFIG_RESET)
+        fail($sformatf("CONFIG read in the second cycle after hresetn: expected 0x%08h got 0x%08h", CONFIG_RESET, value));
     end else begin
       first = master.post(0, CONFIG, 0);
       master.collect(first, value);
       if (value !== CONFIG_RESET)
         fail($sformatf("CONFIG read in the first cycle after hresetn: expected 0x%08h got 0x%08h", CONFIG_RESET, value));
     end
+    if (!write_first)
+      status_read_first = !status_read_first;
     master.collect(ignored, value);
     expect_read(VMIN, VMIN_RESET, "VMIN after hresetn and a write in its last cycle");
   endtask

@@ -129,6 +129,8 @@ package zouk_tb_pkg;
     int spurious_last_beat;
     int spurious_last_count;
     bit missing_last;
+    int sti_stop_serial;
+    int sti_stop_beat;
 
     // sink
     bit res_ready;
@@ -147,6 +149,7 @@ package zouk_tb_pkg;
     bit sto_held;
     bit sto_held_last;
     beat_t sto_held_data;
+    bit full_rate_check;
 
     // bookkeeping
     int beats_in;
@@ -204,6 +207,9 @@ package zouk_tb_pkg;
       spurious_last_beat = -1;
       spurious_last_count = 1;
       missing_last = 0;
+      sti_stop_serial = -1;
+      sti_stop_beat = 0;
+      full_rate_check = 0;
       res_ready = 0;
       sto_ready = 0;
       sto_beat = 0;
@@ -425,6 +431,8 @@ package zouk_tb_pkg;
       sti_valid = 0;
       if (!sti_run || in_reset)
         return;
+      if (sti_serial == sti_stop_serial && sti_beat == sti_stop_beat)
+        return;
       if (sti_beat == 0) begin
         if (sti_serial >= model.completed_serial + loop_tiles)
           return;
@@ -491,6 +499,15 @@ package zouk_tb_pkg;
                          bit sti_ready_in, bit sto_valid_in, bit sto_last_in, beat_t sto_data_in, bit measure_latency);
       if (in_reset)
         return;
+
+      // with both streams held at full rate, an image that has begun to leave goes on in every cycle, and
+      // the image for its half enters at the same rate, since the window macros serve both streams at once
+      if (full_rate_check && sto_beat != 0 && sto_ready && !sto_valid_in)
+        fail($sformatf("slice %0d: state-out paused at cycle %0d before beat %0d of an image with sto_ready high",
+                       index, cycle, sto_beat));
+      if (full_rate_check && sto_valid_in && sto_ready && sti_valid && !sti_ready_in)
+        fail($sformatf("slice %0d: state-in beat %0d of an image refused at cycle %0d while state-out moved at full rate",
+                       index, sti_beat, cycle));
 
       if (sti_valid && sti_ready_in) begin
         sti_taken = 1;
