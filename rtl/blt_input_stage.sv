@@ -58,7 +58,9 @@ module blt_input_stage (
   logic        pin_out_ready;
   logic [56:0] pin_out_data;
 
-  assign pin_in_valid = smp_valid && accept_enable && sample_rst_n;
+  // only the port sees the raw reset: the synchroniser asserts srst at once,
+  // so the pin register is already clearing while the port is shut
+  assign pin_in_valid = smp_valid && accept_enable;
   assign smp_ready = pin_in_ready && accept_enable && sample_rst_n;
   assign pin_in_data = {cfg_vmin, cfg_k, cfg_shift, cfg_rank, smp_first, smp_data};
 

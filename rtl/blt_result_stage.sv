@@ -84,7 +84,7 @@ module blt_result_stage (
     .in_ready  (slice_ready),
     .in_data   (head),
     .out_valid (slice_valid),
-    .out_ready (res_ready && sample_rst_n),
+    .out_ready (res_ready),
     .out_data  (res_data)
   );
 

@@ -76,7 +76,7 @@ module blt_swapper (
     .clk       (clk),
     .srst      (srst),
     .scan_en   (scan_en),
-    .in_valid  (sti_valid && sample_rst_n),
+    .in_valid  (sti_valid),
     .in_ready  (in_slice_ready),
     .in_data   ({sti_last, sti_data}),
     .out_valid (in_beat_valid),
@@ -94,7 +94,7 @@ module blt_swapper (
     .in_ready  (out_slice_ready),
     .in_data   ({out_final, out_word}),
     .out_valid (out_slice_valid),
-    .out_ready (sto_ready && sample_rst_n),
+    .out_ready (sto_ready),
     .out_data  (out_slice_data)
   );
 
