@@ -381,6 +381,68 @@ Every registered stage of a valid/ready bus, in the top and at the slice pins,
 is a two-entry register slice with a registered ready, so a falling ready loses
 no beat and a full-rate stream needs no gap.
 
+Port budgets of the slice
+-------------------------
+
+One slice master serves all eight places, so its port budgets follow from the
+farthest place. The top registers every bus once in its south strip. A slice of
+the south row meets that register across the strip, while a slice of the north
+row runs its buses along the row channel and down the vertical channel to its
+west, up to about 350 um of wire with repeaters in the channels. Each budget
+splits the 1,111 ps cycle between the top's register and wire on one side and
+the slice's pin logic on the other, both counted from the mean clock arrival at
+the slice's registers.
+
+The outside part was timed at SS on a placed test path: a flop, 350 um of wire
+with the kit's average signal RC, three ``BUFx12f`` repeaters and a flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the outside path
+     - at SS
+   * - clock to output and 350 um of repeated wire, RVT
+     - 370 ps
+   * - the same, LVT
+     - 300 ps
+   * - late derate of 5%
+     - 20 ps
+   * - skew between the top's and the slice's registers
+     - up to 100 ps
+   * - fan-out of a ready bit over a 129-bit register slice
+     - about 100 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - direction
+     - outside (SDC delay)
+     - left inside the slice
+   * - into the slice
+     - 550 ps
+     - 528 ps
+   * - out of the slice
+     - 700 ps
+     - 378 ps
+
+An input arrives after the top's register and wire (370 ps), the derate
+(20 ps) and the skew (100 ps), 490 ps in all, which is rounded up to 550 ps
+for detours around the slices. The slice then has 1,111 - 33 - 550 = 528 ps
+from the pin to its register, which covers the fan-out of ``res_ready`` and
+``sto_ready`` over the output register slices. An output needs the wire without
+the top's clock to output (about 270 ps with the derate), the fan-out of the
+ready bit in the top's register slice, its setup and the skew, about 500 ps,
+which is rounded up to 700 ps because the slice drives its outputs from
+registers through at most the reset gate and a port buffer (about 150 ps at
+SS). The minimum delays are 0 ps each way. The same budgets hold for the
+``cfg_*``, ``sts_*`` and scan ports on the north edge, and every port has
+3,000 ps in mode ``shift``.
+
+At placement, before the clock tree and with estimated wires, the slice meets
+both budgets with 152 ps to spare on its worst input (``sto_ready``) and 121 ps
+on its worst registered output (``smp_ready``). These figures are estimates
+until the slice is routed and extracted.
+
 Latency
 -------
 

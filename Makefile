@@ -1,0 +1,92 @@
+THREADS ?= 8
+LEVELS := blt_slice zouk_blt
+STAGES := synth floorplan global resize detail cts
+
+export FLOW_HOME
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+
+# stage inputs, by content
+common := flow/common/libs.tcl flow/common/setup.tcl
+sdc = constraints/$(1).sdc constraints/$(1)_func.sdc constraints/$(1)_shift.sdc
+rtl = $(shell python3 scripts/design_files.py $(1))
+synth_inputs = flow/common/libs.tcl flow/common/synth.tcl flow/$(1)/setup.tcl $(call rtl,$(1))
+floorplan_inputs = $(common) flow/common/floorplan.tcl flow/common/scan.tcl flow/$(1)/floorplan.tcl flow/$(1)/power.tcl flow/$(1)/setup.tcl $(call sdc,$(1)) \
+  $(if $(filter zouk_blt,$(1)),build/blt_slice/blt_slice.lef)
+global_inputs = $(common) flow/common/global.tcl flow/$(1)/setup.tcl $(wildcard flow/$(1)/place.tcl) $(call sdc,$(1))
+resize_inputs = $(common) flow/common/resize.tcl flow/$(1)/setup.tcl $(call sdc,$(1))
+detail_inputs = $(common) flow/common/detail.tcl flow/$(1)/setup.tcl $(call sdc,$(1))
+cts_inputs = $(common) flow/common/cts.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(call sdc,$(1))
+abstract_inputs = $(common) flow/common/abstract.tcl flow/$(1)/setup.tcl
+
+.PHONY: all FORCE ci ci-flow early check-floorplan clean-% $(foreach l,$(LEVELS),$(addsuffix -$(l),$(STAGES)))
+
+all: detail-blt_slice detail-zouk_blt
+
+$(foreach l,$(LEVELS),$(foreach s,$(STAGES),$(eval $(s)-$(l): build/$(l)/$(if $(filter synth,$(s)),synth.v,$(s).odb))))
+
+define stamp_rule
+build/%/$(1).hash: FORCE
+	@scripts/stamp.sh $$@ $$(call $(1)_inputs,$$*)
+endef
+$(foreach s,$(STAGES) abstract,$(eval $(call stamp_rule,$(s))))
+
+# a stage runs, logs and times itself, and saves its database
+define run_stage
+	@mkdir -p build/$(1)
+	@echo "$(1) $(2) at $(THREADS) threads"
+	@start=$$(date +%s); \
+	LEVEL=$(1) THREADS=$(THREADS) $(OPENROAD) flow/common/$(2).tcl > build/$(1)/$(2).log 2>&1 || { tail -20 build/$(1)/$(2).log; exit 1; }; \
+	echo "$(2) $$(( $$(date +%s) - start )) s at $(THREADS) threads" >> build/$(1)/times.txt; \
+	grep -h "setup WNS" build/$(1)/$(2).log || true
+endef
+
+build/%/synth.v: build/%/synth.hash
+	@echo "$* synth"
+	@start=$$(date +%s); \
+	LEVEL=$* OUT_DIR=build/$* RTL_FILES="$(call rtl,$*)" yosys -c flow/common/synth.tcl > build/$*/synth.log 2>&1 || { tail -20 build/$*/synth.log; exit 1; }; \
+	echo "synth $$(( $$(date +%s) - start )) s at 1 thread" >> build/$*/times.txt
+	@mv build/$*/synth.v.tmp $@
+
+build/%/floorplan.odb: build/%/synth.v build/%/floorplan.hash
+	$(call run_stage,$*,floorplan)
+
+build/%/global.odb: build/%/floorplan.odb build/%/global.hash
+	$(call run_stage,$*,global)
+
+build/%/resize.odb: build/%/global.odb build/%/resize.hash
+	$(call run_stage,$*,resize)
+
+build/%/detail.odb: build/%/resize.odb build/%/detail.hash
+	$(call run_stage,$*,detail)
+
+build/%/cts.odb: build/%/detail.odb build/%/cts.hash
+	$(call run_stage,$*,cts)
+
+# the top places the slice by its abstract
+build/blt_slice/blt_slice.lef: build/blt_slice/detail.odb build/blt_slice/abstract.hash
+	$(call run_stage,blt_slice,abstract)
+
+build/zouk_blt/floorplan.odb: build/blt_slice/blt_slice.lef
+
+# the test command of every landing
+ci:
+	THREADS=$(THREADS) sh scripts/ci.sh
+
+# continuous integration: the slice through global placement, its checks and
+# the early sign-off runs
+ci-flow:
+	THREADS=$(THREADS) scripts/ci_flow.sh
+
+check-floorplan: build/blt_slice/detail.odb
+	LEVEL=blt_slice STAGE=detail THREADS=$(THREADS) $(OPENROAD) scripts/check_floorplan.tcl
+
+early: build/blt_slice/global.odb build/zouk_blt/synth.v
+	signoff run signoff/blt_slice.toml --early build/blt_slice/global.odb --out build/signoff/blt_slice.early -j $(THREADS)
+	signoff run signoff/zouk_blt.toml --early build/zouk_blt/synth.v --out build/signoff/zouk_blt.early -j $(THREADS)
+
+clean-%:
+	rm -rf build/$*
+
+FORCE:
+
+.PRECIOUS: $(foreach s,$(STAGES) abstract,build/%/$(s).hash)

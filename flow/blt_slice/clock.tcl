@@ -1,0 +1,135 @@
+set block [ord::get_db_block]
+
+# the tree builder would give the macros a tree of their own, clocked well
+# ahead of the registers that drive them; they leave it and join the register
+# tree afterwards, beside their drivers
+set macro_clock_pins {clk rclk wclk}
+set macro_clock_net {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin $macro_clock_pins {
+    set term [$inst findITerm $pin]
+    if {$term ne "NULL" && [$term getNet] ne "NULL"} {
+      dict lappend macro_clock_net [$inst getName] $pin
+      $term disconnect
+    }
+  }
+}
+
+clock_tree_synthesis \
+  -root_buf [cell_name BUFx12f] \
+  -buf_list [list [cell_name BUFx4] [cell_name BUFx6f] [cell_name BUFx12f]] \
+  -sink_clustering_enable \
+  -apply_ndr none
+
+# registers that launch a macro's inputs, through its input logic
+proc launching_registers {term depth} {
+  set net [$term getNet]
+  if {$net eq "NULL" || $depth == 0} {
+    return {}
+  }
+  set found {}
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} continue
+    set inst [$driver getInst]
+    set clock [$inst findITerm CLK]
+    if {$clock ne "NULL"} {
+      lappend found $inst
+      continue
+    }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal]} {
+        lappend found {*}[launching_registers $input [expr {$depth - 1}]]
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# a leaf of the free-running tree: back to the clock port through buffers and
+# inverters alone, never through a clock gate
+proc free_running {net} {
+  while {$net ne "NULL"} {
+    if {[$net getBTerms] ne ""} {
+      return 1
+    }
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[lindex [lmap term [$driver getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0] getNet]
+  }
+  return 0
+}
+
+# each macro takes the free-running leaf that clocks most of its launching
+# registers
+set launching {}
+set macro_buffers 0
+dict for {name pins} $macro_clock_net {
+  set inst [$block findInst $name]
+  set leaves {}
+  foreach term [$inst getITerms] {
+    if {![$term isInputSignal] || [[$term getMTerm] getName] in $macro_clock_pins} continue
+    foreach register [launching_registers $term 6] {
+      set net [[$register findITerm CLK] getNet]
+      if {[free_running $net]} {
+        dict incr leaves [$net getName]
+        dict lappend launching $name [$register getName]
+      }
+    }
+  }
+  if {![dict size $leaves]} {
+    error "clock: no free-running leaf clocks a launching register of $name"
+  }
+  set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
+
+  # a copy of the leaf's buffer at the macro's clock pin, fed from the leaf's
+  # own input, so that the macro sees the leaf's delay and none of its load
+  set leaf_buffer [lindex [lmap term [[$block findNet $leaf] getITerms] {expr {[$term isOutputSignal] ? [$term getInst] : [continue]}}] 0]
+  set branch [[lindex [lmap term [$leaf_buffer getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0] getNet]
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clock_macro_[incr macro_buffers]]
+  set net [odb::dbNet_create $block clock_macro_$macro_buffers]
+  $net setSigType CLOCK
+  foreach term [$buffer getITerms] {
+    if {[$term isInputSignal]} {
+      $term connect $branch
+    } elseif {[$term isOutputSignal]} {
+      $term connect $net
+    }
+  }
+  foreach pin $pins {
+    [$inst findITerm $pin] connect $net
+  }
+  lassign [[$inst findITerm [lindex $pins 0]] getAvgXY] found x y
+  $buffer setLocation [expr {$x + ([$inst getOrient] eq "MY" ? 1000 : -2000)}] $y
+  $buffer setPlacementStatus PLACED
+  puts "clock: [string map {\\ ""} $name] beside $leaf ([dict get $leaves $leaf] launching registers)"
+}
+
+# each macro's clock arrival against the mean of its launching registers
+proc clock_report {file} {
+  global macro_clock_net launching macro_clock_pins
+  set out [open $file w]
+  set worst 0.0
+  dict for {name pins} $macro_clock_net {
+    set plain [string map {\\ ""} $name]
+    set registers [lsort -unique [dict get $launching $name]]
+    set sum 0.0
+    foreach register $registers {
+      set sum [expr {$sum + [get_property [get_pins "[string map {\\ ""} $register]/CLK"] arrival_max_rise]}]
+    }
+    set mean [expr {$sum / [llength $registers]}]
+    set macro [get_property [get_pins "$plain/[lindex $pins 0]"] arrival_max_rise]
+    set skew [expr {$macro - $mean}]
+    set worst [expr {max($worst, abs($skew))}]
+    puts $out [format "%8.1f ps  %s (clock %.1f ps, %d launching registers at %.1f ps)" $skew $plain $macro [llength $registers] $mean]
+  }
+  close $out
+  puts [format "clock: macros within %.1f ps of their launching registers" $worst]
+}

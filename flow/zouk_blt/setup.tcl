@@ -1,0 +1,33 @@
+set top zouk_blt
+
+# synthesis
+set abc_period 1111
+# synchronisers keep their stage names
+set keep_modules {blt_sync blt_reset_sync}
+set blackbox_modules {blt_slice}
+set extra_libs {}
+set slice_lef build/blt_slice/blt_slice.lef
+set extra_lefs [list $slice_lef]
+
+# scan
+set scan_excluded {*stage1_q* *stage2_q*}
+set scan_chains 34
+
+# floorplan
+set die_margin 1.08
+set channel 12.0
+set south_strip 16.2
+set north_strip 10.8
+set slice_halo 1.08
+set stripe_pitch 10.8
+
+# routing
+set min_layer M2
+set max_layer M7
+set clock_min_layer M4
+
+# placement
+set port_register_patterns {g_port* smp_ready* res_valid* res_data* sti_ready* sto_valid* sto_last* sto_data*}
+set place_options {-timing_driven -routability_driven}
+set place_density 0.60
+set setup_margin 20

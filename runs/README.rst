@@ -1,0 +1,92 @@
+Runs
+====
+
+Each row is one run of the flow at 8 threads, timed at SS with ideal clocks
+and estimated wires unless the stage says otherwise. Slack is in ps, area in
+um2 (standard cells, taps and macros). Figures before routing are estimates,
+and those that rest on the typical-only SRAM views carry that view's 10%
+derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - stage reached
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area
+     - record
+   * - zouk_blt
+     - global placement, fenced south strip
+     - diverged
+     -
+     -
+     -
+     -
+     -
+     - Top placement with a fenced south strip
+   * - blt_slice
+     - repair after global placement, then legalisation failed
+     - +22
+     - 0
+     -
+     -
+     -
+     - 11,099
+     - Buffer room at the slice's macro pins and port registers
+   * - blt_slice
+     - detailed placement
+     - +121
+     - 0
+     - +16
+     -
+     -
+     - 10,668
+     -
+   * - blt_slice
+     - global route of the placed slice, no repair
+     - -309
+     - -26,086
+     -
+     - 0
+     -
+     - 10,668
+     -
+   * - blt_slice
+     - clock tree, estimated wires
+     - +81
+     - 0
+     -
+     -
+     -
+     -
+     -
+   * - zouk_blt
+     - detailed placement, port registers left to the placer
+     - +41
+     - 0
+     - +17
+     -
+     -
+     - 172,974
+     - Top placement with a fenced south strip
+   * - zouk_blt
+     - detailed placement, port registers held in the south strip
+     - +20
+     - 0
+     - +17
+     -
+     -
+     - 174,040
+     - Top placement with a fenced south strip
+
+The slice figures come from the RTL as synthesised at each run, which still
+changed between runs (38,672 cells in the first, 31,578 in the last). The
+top's area holds the eight slices (21,085 um2 each) and 5,363 um2 of its own
+cells, and its slack leaves out every path into and out of the slices until
+their Liberty views exist. The slice's global route ran on the detailed
+placement with no repair at that stage; its worst paths are the swapper's
+read-out select (``u_swapper.out_pointer`` to ``sto_data``).

@@ -1,0 +1,38 @@
+#!/bin/sh
+# the checks of every landing; each step's log is in build/ci/
+set -u
+cd "$(dirname "$0")/.."
+threads=${THREADS:-8}
+logs=build/ci
+mkdir -p "$logs"
+passed=0
+failed=0
+
+step() {
+  name=$1
+  shift
+  start=$(date +%s)
+  if "$@" > "$logs/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    verdict=pass
+  else
+    failed=$((failed + 1))
+    verdict=FAIL
+  fi
+  echo "ci: $verdict $name ($(( $(date +%s) - start )) s)"
+  grep -E "^(PASS|FAIL|OPEN|SIGNOFF|BENCH|ci:)|passed|failed" "$logs/$name.log" | tail -n 12 | sed 's/^/    /'
+}
+
+step model python3 -m pytest -q tests/model
+step unit-top sh tests/top/run.sh
+step unit-quantile sh tests/quantile/run.sh
+step unit-slice env RANK_COMPARATORS=64 sh tests/slice/run.sh tests/cases/slice_workload.case \
+  tests/cases/slice_flush.case tests/cases/slice_reset.case tests/cases/framing.case
+step signoff-blt_slice signoff run signoff/blt_slice.toml --only lock,design,bench,mutants \
+  --out build/signoff/ci_blt_slice -j "$threads"
+step signoff-zouk_blt signoff run signoff/zouk_blt.toml --only lock,design,bench,mutants \
+  --out build/signoff/ci_zouk_blt -j "$threads"
+step flow env THREADS="$threads" sh scripts/ci_flow.sh
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
