@@ -68,6 +68,10 @@ build/blt_slice/blt_slice.lef: build/blt_slice/detail.odb build/blt_slice/abstra
 
 build/zouk_blt/floorplan.odb: build/blt_slice/blt_slice.lef
 
+# the placed slice's picture in the README
+doc/images/blt_slice_placed.png: build/blt_slice/detail.odb scripts/layout_image.py
+	klayout -zz -rd def_file=build/blt_slice/detail.def -rd out_file=$@ -rd width=480 -r scripts/layout_image.py
+
 # the test command of every landing
 ci:
 	THREADS=$(THREADS) sh scripts/ci.sh
