@@ -90,3 +90,7 @@ cells, and its slack leaves out every path into and out of the slices until
 their Liberty views exist. The slice's global route ran on the detailed
 placement with no repair at that stage; its worst paths are the swapper's
 read-out select (``u_swapper.out_pointer`` to ``sto_data``).
+
+The slice's detailed placement row and the top's last row are the ``make all``
+build of commit 9169368 at 8 threads (``build/blt_slice/detail.log``: ``setup WNS 121.1 ps``;
+``build/zouk_blt/detail.log``: ``setup WNS 20.0 ps``).
