@@ -25,7 +25,7 @@ case, its severity, the fix, and the test or run that covers it.
        tile is prefetched from the ready half during quad 15, and the old half
        drains on its own.
      - bench run ``workload`` (``FIGURE well_frames_per_cycle``, goal at least
-       1.0 over three tile boundaries); the same run built at
+       1.0 over three tile boundaries); the slice bench's workload case at
        ``RANK_COMPARATORS`` 64 and 128
    * - R2
      - A singly registered ready let a beat fall into a full register when

@@ -28,6 +28,8 @@ step unit-top sh tests/top/run.sh
 step unit-quantile sh tests/quantile/run.sh
 step unit-slice env RANK_COMPARATORS=64 sh tests/slice/run.sh tests/cases/slice_workload.case \
   tests/cases/slice_flush.case tests/cases/slice_reset.case tests/cases/framing.case
+step unit-slice-rate-64 env RANK_COMPARATORS=64 BENCH_ARGS=+min_rate=1.0 sh tests/slice/run.sh tests/cases/slice_workload.case
+step unit-slice-rate-128 env RANK_COMPARATORS=128 BENCH_ARGS=+min_rate=1.0 sh tests/slice/run.sh tests/cases/slice_workload.case
 step signoff-blt_slice signoff run signoff/blt_slice.toml --only lock,design,bench,mutants \
   --out build/signoff/ci_blt_slice -j "$threads"
 step signoff-zouk_blt signoff run signoff/zouk_blt.toml --only lock,design,bench,mutants \

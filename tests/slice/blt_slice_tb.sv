@@ -526,7 +526,15 @@ module blt_slice_tb;
     $display("- tiles %0d, flushes %0d, frame errors %0d, image errors %0d", tiles_seen, flushes_seen, frame_errors_seen,
              image_errors_seen);
     if (last_sample_cycle > first_sample_cycle) begin
-      $display("- bench_well_frames_per_cycle %0.4f", real'(samples_accepted) / real'(last_sample_cycle - first_sample_cycle + 1));
+      real rate;
+      real min_rate;
+      rate = real'(samples_accepted) / real'(last_sample_cycle - first_sample_cycle + 1);
+      $display("- bench_well_frames_per_cycle %0.4f", rate);
+      // a full-rate case asks for one well-frame per cycle across its tile boundaries
+      if ($value$plusargs("min_rate=%f", min_rate) && rate < min_rate) begin
+        $display("FAIL well-frames per cycle %0.4f below %0.4f", rate, min_rate);
+        errors++;
+      end
     end
     $display("- longest drain %0d cycles, longest filling %0d cycles", drain_longest, swap_longest);
     if (accept_cycles.size() == result_cycles.size() && result_cycles.size() > 0) begin

@@ -1,0 +1,52 @@
+Own checks on bad inputs
+========================
+
+Each check that the project writes was run once on an input broken on
+purpose, in a scratch copy under ``build/`` that is not kept, and failed as it
+should. The broken copies were made by hand for these runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - broken input
+     - outcome
+   * - ``scripts/ci_flow.sh`` (flow checks after global placement)
+     - a constraint naming a port that does not exist
+     - failed: STA-0366 and STA-0473 while the SDC was read
+   * - ``scripts/ci_flow.sh``
+     - the bus outputs without output delays
+     - failed: 161 unconstrained endpoints
+   * - ``scripts/ci_flow.sh``
+     - a window macro moved onto its neighbour
+     - failed: macros overlap
+   * - ``scripts/ci_flow.sh``
+     - one VDD pin disconnected
+     - failed: supply pin on no net
+   * - ``scripts/check_floorplan.tcl``
+     - the placed slice with one window macro flipped
+     - failed three items: orientation, flush with the west edge, and 165
+       row intrusions
+   * - register slice unit bench
+     - ready not registered; half rate; skid register not loaded
+     - each failed (beats lost, rate check, data check)
+   * - quantile unit bench
+     - tie-break input tied to 0
+     - failed at 64, 96 and 128 comparators (1,725, 1,604 and 1,625 wrong
+       values)
+   * - quantile unit bench
+     - ``in_ready`` one cycle late
+     - failed the throughput check at every back-to-back accept
+   * - slice bench's rate check (``+min_rate``)
+     - the workload case asked for 1.5 well-frames per cycle
+     - failed: ``FAIL well-frames per cycle 1.0000 below 1.5000``
+   * - reference model tests
+     - the pulse test changed to ``>=``; the midrange or the block value
+       rounded down
+     - the hand-worked tile and the rounding tests failed
+   * - top-level bench
+     - four faults planted in the bench's own reference
+     - each made runs fail
+
+A reversed tie order in the quantile estimator passed the quantile bench, as
+it should: any consistent tie order selects the same value at every rank.
