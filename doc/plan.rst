@@ -381,6 +381,68 @@ Every registered stage of a valid/ready bus, in the top and at the slice pins,
 is a two-entry register slice with a registered ready, so a falling ready loses
 no beat and a full-rate stream needs no gap.
 
+Floorplan
+---------
+
+The slice is near-square at 52% utilisation (standard cells, taps and macros
+over the core), routed on M1 to M5 with its supply pins on M5. Its size
+follows from synthesis: 4,944 um2 of cells, grown by 7% for scan, the tree and
+repair, and 5,337 um2 of macros give a core of 143.0 x 143.1 um at 52%. The
+window halves stand as two columns of three stacked ``fakeram_256x64``, half A
+on the west edge (MY, pins east) and half B on the east edge (R0, pins west),
+flush with the core edge and with its south side, so every window pin faces
+the logic between the columns. Three macros are 126 um high, which leaves
+about 16 um of rows above the columns. The four state macros stand beside the
+working set in the south-west of the middle, with their pins towards the
+logic. The bus pins leave the south edge between the columns in the order
+sample, result, state-in, state-out from west to east. Clock, reset, scan,
+``cfg_*`` and ``sts_*`` use the north edge. During global placement a strip of
+3 um at half density along the macro pin edges and the south edge keeps room
+for the hold and transition buffers of the later ECO.
+
+The top is 643.0 x 331.8 um (1.94:1), routed on M1 to M7 with its grid on M6
+and M7 over the slices. The eight slices (145.2 x 145.3 um each with their
+margin) stand in two rows of four, all R0, with 12 um channels: column ``c``
+holds slice ``2c`` in the north row and ``2c+1`` in the south row. A south
+strip of 16.2 um holds the port register slices next to the south-edge pins,
+which run in slice order, each slice's sample, result, state-in and state-out
+buses from west to east. A north strip of 10.8 um holds the register file and
+the synchronisers, under the AHB-Lite, clock, reset and scan pins. The width
+is four slices and five channels, 4 x (145.2 + 12) + 12 = 641 um, rounded to
+the site grid with the die margin.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - plan
+     - first synthesis
+     - now
+   * - ``blt_slice``
+     - 23,000 cells
+     - 38,672 cells, on an early RTL
+     - 31,578 cells at ``RANK_COMPARATORS`` = 64
+   * - ``zouk_blt``, its own cells
+     - 13,000 cells
+     - 23,303 cells
+     - 17,276 cells
+
+The slice stands 37% over its plan and the top 33% over its. In the slice, the
+working set's 2,048 bits of state registers with their read trees take about
+7,300 cells and the quantile estimator about 7,500; the estimator grows by
+less than 10% from 64 to 128 comparators, because doubling the comparators
+halves the phases and so shrinks the shared operand and rank-counter muxes.
+``RANK_COMPARATORS`` is therefore 64, the size in the accepted range nearest
+the plan, with 8 phases a window and eight windows a quad in exactly the 64
+cycles of the quad. In the top, the 32 register slices hold 5,040 data flops,
+which the plan's 5,000 cells for them could not cover. Their data registers
+load through clock gates, which took the top from 23,303 to 17,276 cells. The
+eight slices and the top make about 270,000 cells as synthesised, against the
+planned 197,000.
+
 Port budgets of the slice
 -------------------------
 
