@@ -18,7 +18,7 @@ detail_inputs = $(common) flow/common/detail.tcl flow/$(1)/setup.tcl $(call sdc,
 cts_inputs = $(common) flow/common/cts.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(call sdc,$(1))
 abstract_inputs = $(common) flow/common/abstract.tcl flow/$(1)/setup.tcl
 
-.PHONY: all FORCE ci ci-flow early check-floorplan clean-% $(foreach l,$(LEVELS),$(addsuffix -$(l),$(STAGES)))
+.PHONY: all FORCE ci ci-flow early proofs check-floorplan clean-% $(foreach l,$(LEVELS),$(addsuffix -$(l),$(STAGES)))
 
 all: detail-blt_slice detail-zouk_blt
 
@@ -71,6 +71,11 @@ build/zouk_blt/floorplan.odb: build/blt_slice/blt_slice.lef
 # the placed slice's picture in the README
 doc/images/blt_slice_placed.png: build/blt_slice/detail.odb scripts/layout_image.py
 	klayout -zz -rd def_file=build/blt_slice/detail.def -rd out_file=$@ -rd width=480 -r scripts/layout_image.py
+
+# proofs that the surviving mutants change no output, outside CI
+proofs:
+	sby -f -d build/formal/variance_sign tests/formal/variance_sign.sby
+	sby -f -d build/formal/swapper_lead tests/formal/swapper_lead.sby
 
 # the test command of every landing
 ci:

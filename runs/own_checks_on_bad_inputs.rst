@@ -40,6 +40,10 @@ should. The broken copies were made by hand for these runs.
    * - slice bench's rate check (``+min_rate``)
      - the workload case asked for 1.5 well-frames per cycle
      - failed: ``FAIL well-frames per cycle 1.0000 below 1.5000``
+   * - proof that the variance sum's sign bit stays clear
+       (``tests/formal/variance_sign.sby``)
+     - the same proof asked of bit 19, which large deviations set
+     - failed: counterexample by induction
    * - reference model tests
      - the pulse test changed to ``>=``; the midrange or the block value
        rounded down
