@@ -12,10 +12,16 @@ foreach inst [$block getInsts] {
   $term disconnect
 }
 
+# the register tree's long wires were left unbuffered (one leaf net carried
+# 85 fF and a wire delay of 416 ps, and the top's registers spread from 501 to
+# 1,032 ps); buffers every 60 um and the builder's own long-wire repair
+# brought them to 547 to 746 ps
 clock_tree_synthesis \
   -root_buf [cell_name BUFx12f] \
   -buf_list [list [cell_name BUFx4] [cell_name BUFx6f] [cell_name BUFx12f]] \
   -sink_clustering_enable \
+  -distance_between_buffers 60 \
+  -repair_clock_nets \
   -apply_ndr none
 
 # the slices' tree: a root buffer at the clock port drives one buffer for
