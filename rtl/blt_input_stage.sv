@@ -1,7 +1,6 @@
 module blt_input_stage (
   input  logic             clk,
   input  logic             srst,
-  input  logic             sample_rst_n,
   input  logic             scan_en,
 
   input  logic             smp_valid,
@@ -58,10 +57,12 @@ module blt_input_stage (
   logic        pin_out_ready;
   logic [56:0] pin_out_data;
 
-  // only the port sees the raw reset: the synchroniser asserts srst at once,
-  // so the pin register is already clearing while the port is shut
+  // the port is shut while the synchronised reset is asserted: srst rises at
+  // once with the raw reset and falls two edges after its release, so the
+  // raw reset reaches no register's data input (the crossing check read
+  // open_tiles and sts_tile_out as synchroniser stages when it did)
   assign pin_in_valid = smp_valid && accept_enable;
-  assign smp_ready = pin_in_ready && accept_enable && sample_rst_n;
+  assign smp_ready = pin_in_ready && accept_enable && !srst;
   assign pin_in_data = {cfg_vmin, cfg_k, cfg_shift, cfg_rank, smp_first, smp_data};
 
   blt_reg_slice #(

@@ -1,7 +1,6 @@
 module blt_result_stage (
   input  logic        clk,
   input  logic        srst,
-  input  logic        sample_rst_n,
   input  logic        scan_en,
 
   input  logic        take_credit,
@@ -88,6 +87,6 @@ module blt_result_stage (
     .out_data  (res_data)
   );
 
-  assign res_valid = slice_valid && sample_rst_n;
+  assign res_valid = slice_valid && !srst;
 
 endmodule

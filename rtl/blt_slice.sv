@@ -84,7 +84,6 @@ module blt_slice #(
   blt_input_stage u_input_stage (
     .clk              (clk),
     .srst             (srst),
-    .sample_rst_n     (sample_rst_n),
     .scan_en          (scan_en),
     .smp_valid        (smp_valid),
     .smp_ready        (smp_ready),
@@ -363,7 +362,6 @@ module blt_slice #(
   blt_swapper u_swapper (
     .clk          (clk),
     .srst         (srst),
-    .sample_rst_n (sample_rst_n),
     .scan_en      (scan_en),
     .sti_valid    (sti_valid),
     .sti_ready    (sti_ready),
@@ -440,7 +438,6 @@ module blt_slice #(
   blt_result_stage u_result_stage (
     .clk          (clk),
     .srst         (srst),
-    .sample_rst_n (sample_rst_n),
     .scan_en      (scan_en),
     .take_credit  (admit),
     .credit_ok    (credit_ok),

@@ -1,7 +1,6 @@
 module blt_swapper (
   input  logic                  clk,
   input  logic                  srst,
-  input  logic                  sample_rst_n,
   input  logic                  scan_en,
 
   input  logic                  sti_valid,
@@ -98,8 +97,8 @@ module blt_swapper (
     .out_data  (out_slice_data)
   );
 
-  assign sti_ready = in_slice_ready && sample_rst_n;
-  assign sto_valid = out_slice_valid && sample_rst_n;
+  assign sti_ready = in_slice_ready && !srst;
+  assign sto_valid = out_slice_valid && !srst;
   assign sto_last = out_slice_valid && out_slice_data[128];
   assign sto_data = out_slice_data[127:0];
   assign image_left = sto_valid && sto_ready && sto_last;
