@@ -48,7 +48,10 @@ case, its severity, the fix, and the test or run that covers it.
        ``hresetn``.
      - serious
      - Ready and valid outputs gated by the raw reset; the register file uses
-       ``hresetn`` directly as a synchronous reset.
+       ``hresetn`` directly as a synchronous reset. After RTL freeze the
+       slice's outputs moved to its synchronised reset, which asserts at the
+       same moment, since the crossing check found the raw reset in the
+       slice's accept logic.
      - bench run ``resets``
    * - R5
      - With integer variance and floor rounding, quiet wells drifted to zero

@@ -268,7 +268,9 @@ at each frame, so no threshold from an earlier configuration survives into a
 tile.
 
 Every ``sts_*`` output is registered. ``smp_ready``, ``res_valid``,
-``sti_ready`` and ``sto_valid`` are gated by ``sample_rst_n`` at both levels.
+``sti_ready`` and ``sto_valid`` are gated by the reset at both levels: in the
+slice by its synchronised reset, which rises at once with ``sample_rst_n`` and
+falls two edges after its release, and at the top by ``sample_rst_n`` itself.
 
 Requests that meet
 ------------------

@@ -313,7 +313,9 @@ a synchronous reset and answers an access in the first cycle after it. Every
 other flop uses its domain's reset synchronously, because ASAP7 has no scan
 flop with an asynchronous reset. Every ready and valid output is gated by the
 asynchronously asserted reset, so no port completes a transfer while the logic
-behind it is in reset. The synchronisers' own stages and the crossings' held
+behind it is in reset: in the slice by the synchroniser's output, so that the
+raw reset reaches no register's data input, and at the top, where the gated
+outputs feed no register, by ``sample_rst_n`` itself. The synchronisers' own stages and the crossings' held
 data have no reset.
 
 .. list-table:: Minimum reset lengths
