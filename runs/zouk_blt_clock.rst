@@ -52,10 +52,43 @@ of the die in the row channel, and one beside each slice's clock pin.
 The slices now lie within 64 ps of each other, but the top's own registers
 still spread from 501 to 1,032 ps. In the second run the slowest,
 ``g_port[2].u_sto.out_valid``, sat behind a leaf buffer that took 656 ps to
-drive 10 fF. The next step is the register tree itself: the register
-slices' 64 clock gates and their leaves, and balancing the top's port
-registers at about the slices' pin latency plus their 230 ps of insertion
-delay.
+drive 10 fF.
 
-The top was not routed, so its full sign-off run, the flat timing across
-the hierarchy and the sample-clock skew were not run.
+Long wires in the register tree
+-------------------------------
+
+The clock path of the latest register showed the cause: a branch of the
+ungated register tree drove 85 fF of unbuffered wire, with 416 ps of wire
+delay and a slew of 1,381 ps at the next leaf buffer.
+
+::
+
+     6   85.3   24.8   25.9 1493.0 ^ clkbuf_2_1_1_sample_clk_regs/Y (BUFx12f_ASAP7_75t_L)
+              1381.3  415.9 1908.8 ^ clkbuf_leaf_39_sample_clk_regs/A (BUFx12f_ASAP7_75t_L)
+
+The tree builder now puts a buffer at least every 60 um
+(``-distance_between_buffers 60``) and repairs its own long wires
+(``-repair_clock_nets``). Three variants were built from the same placement
+(4cce39d, estimated wires); the level balancing option changed nothing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree builder options
+     - top registers
+     - slice clock pins
+   * - ``-repair_clock_nets``
+     - 561.3 to 753.9 ps
+     - 439.8 to 503.2 ps
+   * - and ``-distance_between_buffers 60``
+     - 546.5 to 746.4 ps
+     - 439.8 to 503.2 ps
+   * - and ``-balance_levels``
+     - 546.5 to 746.4 ps
+     - 439.8 to 503.2 ps
+
+The slices' registers sit about 230 ps (their views' ``max_clock_tree_path``
+at SS) behind their pins, at 670 to 733 ps, in the middle of the top's
+registers, so the slices' tree was left as it is. Hold repair at global
+route then needed 3,439 buffers instead of stopping at its limit of 10,296,
+and left +10 ps at the placement estimate.

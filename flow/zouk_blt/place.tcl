@@ -7,6 +7,23 @@ set dbu [$block getDbUnitsPerMicron]
 set strip_bottom [expr {round($die_margin * $dbu)}]
 set strip_top [expr {round(($die_margin + $south_strip - $slice_halo) * $dbu)}]
 set core_top [[$block getCoreArea] yMax]
+
+# the timing-driven placer's repeaters stay where the registers were: chains
+# of them were left in the row channel, and a strip register's path to its
+# pin ran up to the channel and back twice (-191 ps on sto_data[33] after the
+# tree); those that drive one load go, and the resize stage buffers the nets
+# at their new length; its buffer trees stay (without them the synchronised
+# reset's tree from repair_design missed setup by 613 ps)
+proc single_load {inst} {
+  set net [[$inst findITerm Y] getNet]
+  return [expr {$net ne "NULL" && [llength [$net getITerms]] == 2 && [llength [$net getBTerms]] == 0}]
+}
+set placer_buffers [lmap inst [$block getInsts] {expr {[string match place* [$inst getName]] && [single_load $inst] ? [$inst getName] : [continue]}}]
+if {[llength $placer_buffers] > 0} {
+  remove_buffers {*}$placer_buffers
+}
+puts "place: [llength $placer_buffers] buffers of the placer removed"
+
 set moved 0
 set held {}
 foreach inst [$block getInsts] {
@@ -56,6 +73,7 @@ foreach register $held {
   }
 }
 puts "place: $joined cells of their next-state logic held beside them"
+
 
 global_placement {*}$place_options -density $place_density -incremental
 foreach inst $held {
