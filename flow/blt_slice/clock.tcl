@@ -16,6 +16,9 @@ foreach inst [$block getInsts] {
   }
 }
 
+# the top's buffers every 60 um and long-wire repair were tried here too: the
+# routed slice's hold went from -94 to -297 ps and its setup from +22 to
+# -232 ps, so the slice keeps the plain tree
 clock_tree_synthesis \
   -root_buf [cell_name BUFx12f] \
   -buf_list [list [cell_name BUFx4] [cell_name BUFx6f] [cell_name BUFx12f]] \

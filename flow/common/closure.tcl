@@ -1,12 +1,15 @@
 source flow/common/setup.tcl
 load_stage route {SS FF}
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
 # the routed stage's extracted parasitics, read for each corner
-foreach corner {SS FF} {
-  read_spef -corner $corner $build/route.spef
+proc read_extracted {spef} {
+  foreach corner {SS FF} {
+    read_spef -corner $corner $spef
+  }
 }
+read_extracted $build/route.spef
 timing_summary extracted
 
 # each net's pins and their places, to find the nets that a repair touches
@@ -19,22 +22,78 @@ proc net_pins {} {
   return $pins
 }
 
-# repair on the extracted parasitics, then route again; a routed database
-# that already meets timing and the electrical rules is kept as it is
-remove_fillers
-set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts [format "closure: setup %.1f ps, hold %.1f ps, %d slew and capacitance violations" $setup_slack $hold_slack $electrical]
-if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0} {
+proc misses {label} {
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts [format "closure %s: setup %.1f ps, hold %.1f ps, %d slew and capacitance violations" $label $setup $hold $electrical]
+  return [expr {$setup < 0 || $hold < 0 || $electrical > 0}]
+}
+
+# plain fillers only: decap cells placed after routing can break spacing to
+# the wires
+set fillers {}
+foreach vt $vt_list {
+  lappend fillers FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+}
+
+proc write_final {} {
+  global build
+  check_placement -verbose
+  global_connect
+  report_design_area
+  write_db $build/final.odb
+  write_def $build/final.def
+  write_verilog $build/final.v
+}
+
+# one round of repair and reroute: each round of the slice took 20 minutes
+set closure_rounds 1
+
+# the misses as one figure: the worse slack, then the electrical count
+proc score {} {
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  return [list [expr {min($setup, $hold, 0.0)}] [expr {-$electrical}]]
+}
+proc better {a b} {
+  return [expr {[lindex $a 0] > [lindex $b 0] || ([lindex $a 0] == [lindex $b 0] && [lindex $a 1] > [lindex $b 1])}]
+}
+proc keep_as {name} {
+  global build
+  foreach ext {odb def v} {
+    file copy -force $build/final.$ext $build/$name.$ext
+  }
+}
+
+# the routed stage's layout with its fillers is the first candidate
+set best_score [score]
+set best routed
+filler_placement $fillers
+write_final
+keep_as closure_routed
+
+# repair on extracted parasitics, route again, extract again, and keep
+# whichever layout has the smaller miss: a round repairs new nets on wire-load
+# estimates (EST-0027) and reroutes every net, and on the slice one such round
+# took setup from -232 to -788 ps
+for {set round 1} {$round <= $closure_rounds} {incr round} {
+  if {![misses "before round $round"]} break
+  remove_fillers
   set before [net_pins]
+  # the kit's delay cells serve hold repair alone: as wire buffers in
+  # repair_design they drove 25 fF with a slew of 478 ps
+  set_dont_use $delay_cells
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-  # a hold repair that reaches the buffer limit (RSZ-0060) keeps what it
-  # inserted, and the misses stand in the timing reports
+  unset_dont_use $delay_cells
+  # a hold repair that reaches its limit keeps what it inserted, and the
+  # misses stand in the timing reports
   if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin 0} message]} {
     puts "hold repair stopped: $message"
   }
+  set_dont_use $delay_cells
   detailed_placement
   set after [net_pins]
   set changed 0
@@ -43,7 +102,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0} {
       incr changed
     }
   }
-  puts "closure: $changed nets changed by the repair"
+  puts "closure round $round: $changed nets changed by the repair"
 
   # a detailed route over the kept wires stopped with DRT-1231 (a pin with no
   # access point), and an incremental global route of the changed nets ran
@@ -53,21 +112,28 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  filler_placement $fillers
   set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
   global_route -congestion_report_file $reports/closure.congestion.rpt -allow_congestion
   detailed_route -output_drc $reports/closure.drc.rpt -droute_end_iter 64 -verbose 1
+  # extraction drops the router's patches from the session's database, so
+  # the database is written first
+  write_final
+  keep_as closure_round$round
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/closure_$round.spef
+  read_extracted $build/closure_$round.spef
+  timing_summary closure_$round
+  set round_score [score]
+  if {[better $round_score $best_score]} {
+    set best_score $round_score
+    set best round$round
+  }
 }
-
-# plain fillers only: decap cells placed after routing can break spacing to
-# the wires
-set fillers {}
-foreach vt $vt_list {
-  lappend fillers FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+if {$round > $closure_rounds} {
+  misses "after round $closure_rounds"
 }
-filler_placement $fillers
-check_placement -verbose
-global_connect
-report_design_area
-write_db $build/final.odb
-write_def $build/final.def
-write_verilog $build/final.v
+puts "closure: the final layout is closure_$best (worse slack [lindex $best_score 0] ps, [expr {-[lindex $best_score 1]}] slew and capacitance violations)"
+foreach ext {odb def v} {
+  file copy -force $build/closure_$best.$ext $build/final.$ext
+}

@@ -2,34 +2,70 @@ source flow/common/setup.tcl
 load_stage cts {SS FF}
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
 # hold at both corners, with margin for the later raise of the hold
 # uncertainty; the kit's delay cells may serve as hold buffers, one in place
 # of several plain buffers, which keeps the macro pin edges routable
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-estimate_parasitics -placement
-# a hold repair that reaches the buffer limit (RSZ-0060) keeps what it
-# inserted, and the misses stand in the timing reports
-if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin 0} message]} {
-  puts "hold repair stopped: $message"
+proc repair_hold {} {
+  global delay_cells hold_margin
+  unset_dont_use $delay_cells
+  # a hold repair that reaches the buffer limit (RSZ-0060) keeps what it
+  # inserted, and the misses stand in the timing reports
+  if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin 0} message]} {
+    puts "hold repair stopped: $message"
+  }
+  set_dont_use $delay_cells
 }
+estimate_parasitics -placement
+repair_hold
 detailed_placement
 check_placement -verbose
 timing_summary hold
 global_connect
 
-# the routed estimates are only reported here; timing is repaired on
-# extracted parasitics once the slice is routed
 # a few gcells over by one track are left to the detailed router, which
 # detours around them; the count is logged for the runs table
-global_route -congestion_report_file $reports/groute.congestion.rpt -allow_congestion
-set overflow 0
-if {[file exists $reports/groute.congestion.rpt]} {
-  set congestion [open $reports/groute.congestion.rpt]
-  set overflow [regexp -all {violation type} [read $congestion]]
-  close $congestion
+proc overflow_count {file} {
+  set overflow 0
+  if {[file exists $file]} {
+    set congestion [open $file]
+    set overflow [regexp -all {violation type} [read $congestion]]
+    close $congestion
+  }
+  return $overflow
 }
+global_route -congestion_report_file $reports/groute.congestion.rpt -allow_congestion
+set overflow [overflow_count $reports/groute.congestion.rpt]
 puts "groute: $overflow gcells with overflow"
+estimate_parasitics -global_routing
+timing_summary groute_first
+
+# repair again on the routed estimates, where the clock wires lie on their
+# real layers: the placement estimate puts them on M5, and the routed slice's
+# hold came out about 200 ps worse than hold repair had left it; only the
+# nets that the repair and legalisation change are routed again. Each change
+# reroutes its nets at once, and with overflow left that is a maze route:
+# the slice's hold repair (9 gcells over) ran 23 minutes without ending its
+# first pass, and fewer congestion iterations left 550 gcells over without
+# speeding it up; such a level waits for the closure stage's repair
+if {$overflow == 0} {
+  repair_design -slew_margin 10 -cap_margin 10
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/groute_design.congestion.rpt
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+  repair_hold
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/groute_timing.congestion.rpt
+  puts "groute: [overflow_count $reports/groute_timing.congestion.rpt] gcells with overflow after repair"
+} else {
+  puts "groute: no repair on the routed estimates, since $overflow gcells overflow"
+}
+check_placement -verbose
+global_connect
 estimate_parasitics -global_routing
 timing_summary groute
 report_design_area
