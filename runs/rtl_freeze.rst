@@ -34,3 +34,22 @@ At the freeze, the bench passes all ten runs at both levels, coverage reaches
    * - ``zouk_blt``
      - 29 of 30
      - 19 of 20
+
+Changes after the freeze
+------------------------
+
+e2f6b5b, from the crossing check of the routed slice (``signoff run`` at
+836496b):
+
+::
+
+   fail reset/sample_rst_n: sample_rst_n to sts_tile_out: stage 1 of 2 (sts_tile_out)
+   must feed one flip-flop of its own clock and nothing else, and feeds scan_out[2], sts_tile_out, ...
+
+The raw reset gated the slice's ``smp_ready``, ``res_valid``, ``sti_ready``
+and ``sto_valid`` and, through the accept logic, reached the data inputs of
+``open_tiles`` and ``sts_tile_out``. The slice's ports now close on its
+synchronised reset, which rises at once with the raw reset and falls two
+edges after its release. The unit benches of both levels and ``signoff run
+--only lock,design,bench,mutants,coverage`` on the slice pass on it (30 of 30
+mutants and 19 of 20 in control logic caught, as before).
