@@ -28,9 +28,10 @@ openroad_check() {
   DATABASE=$1 openroad -exit -no_init -threads 1 "$2"
 }
 
-# the command, slice first: the top reads its run
-step run-blt_slice signoff run signoff/blt_slice.toml --out build/signoff/blt_slice -j "$threads"
-step run-zouk_blt signoff run signoff/zouk_blt.toml --out build/signoff/zouk_blt -j "$threads"
+# the command, slice first: the top reads its run; each run's figures are
+# recorded in runs/signoff.csv
+step run-blt_slice signoff run signoff/blt_slice.toml --record --out build/signoff/blt_slice -j "$threads"
+step run-zouk_blt signoff run signoff/zouk_blt.toml --record --out build/signoff/zouk_blt -j "$threads"
 
 # targets of each level's layout
 for level in blt_slice zouk_blt; do

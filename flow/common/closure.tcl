@@ -47,8 +47,10 @@ proc write_final {} {
   write_verilog $build/final.v
 }
 
-# one round of repair and reroute: each round of the slice took 20 minutes
-set closure_rounds 1
+# rounds of repair and reroute by level: on the slice, three rounds made it
+# worse or left the router stuck at 9 to 15 violations; on the top one round
+# took setup from -274 to -202 ps and hold from -112 to -12 ps
+set closure_rounds [dict get {blt_slice 0 zouk_blt 1} $level]
 
 # the misses as one figure: the worse slack, then the electrical count
 proc score {} {
@@ -125,7 +127,16 @@ for {set round 1} {$round <= $closure_rounds} {incr round} {
   read_extracted $build/closure_$round.spef
   timing_summary closure_$round
   set round_score [score]
-  if {[better $round_score $best_score]} {
+  # a layout that the router left with violations, or whose report is
+  # missing, is never taken
+  set markers unknown
+  if {[file exists $reports/closure.drc.rpt]} {
+    set drc [open $reports/closure.drc.rpt]
+    set markers [regexp -all {violation type} [read $drc]]
+    close $drc
+  }
+  puts "closure round $round: $markers router violations"
+  if {$markers eq "0" && [better $round_score $best_score]} {
     set best_score $round_score
     set best round$round
   }
@@ -133,7 +144,7 @@ for {set round 1} {$round <= $closure_rounds} {incr round} {
 if {$round > $closure_rounds} {
   misses "after round $closure_rounds"
 }
-puts "closure: the final layout is closure_$best (worse slack [lindex $best_score 0] ps, [expr {-[lindex $best_score 1]}] slew and capacitance violations)"
+puts [format "closure: the final layout is closure_%s (worse slack %.1f ps, %d slew and capacitance violations)" $best [lindex $best_score 0] [expr {-[lindex $best_score 1]}]]
 foreach ext {odb def v} {
   file copy -force $build/closure_$best.$ext $build/final.$ext
 }
