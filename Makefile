@@ -58,6 +58,11 @@ build/%/synth.v: build/%/synth.hash
 build/%/floorplan.odb: build/%/synth.v build/%/floorplan.hash
 	$(call run_stage,$*,floorplan)
 
+# the top's floorplan reads the slice's views, which are built first: the
+# stamp alone hashed them as they stood, and the top was once placed with
+# the views of an earlier slice
+build/zouk_blt/floorplan.hash: $(slice_views)
+
 build/%/global.odb: build/%/floorplan.odb build/%/global.hash
 	$(call run_stage,$*,global)
 
