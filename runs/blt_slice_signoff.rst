@@ -1,62 +1,83 @@
 Sign-off of the routed slice
 ============================
 
-The slice was routed to GDS with the flow of commit 836496b (its hold repair never reached the buffer limit, so the guard around it made no difference) and the closure stage's
-full reroute, and ``signoff run signoff/blt_slice.toml --record`` gave:
+Second run
+----------
+
+The slice was built again from the RTL of e2f6b5b (the ports close on the
+synchronised reset) with the flow of 680e49e: the plain tree, hold repair on
+placement estimates at global route (the repair on routed estimates is
+skipped, since 9 gcells overflow), one detailed route, and a closure stage
+that keeps the routed layout with its fillers (runs, Closing the routed
+slice). ``signoff run signoff/blt_slice.toml --record``, with the pending rows
+of this commit, gave:
 
 ::
 
-   FAIL  crossings    3 of 4 items passed
-   FAIL  electrical   1 of 13 items passed
-   FAIL  slack        35 of 42 items passed
-   SIGNOFF FAIL blt_slice (not signed off): 24 passed; failed: crossings, slack, electrical
+   OPEN  electrical   7 of 13 items passed
+   OPEN  slack        35 of 42 items passed
+   PASS  crossings    4 of 4 items passed
+   OPEN  exceptions   2 of 3 items passed
+   OPEN  clocks       7 of 10 items passed
+   SIGNOFF OPEN blt_slice (not signed off): 23 passed; open: slack, clocks, electrical, exceptions
 
-Design, bench, coverage, mutants, gate simulation, equivalence with the
-synthesised netlist and with the RTL, structure, placement, macros, grid,
-routing, power, IR drop, DRC and LVS passed. The figures are in
-``runs/signoff.csv``; the main ones follow.
+Every miss stands in ``signoff/pending`` with its figure and cause, so the
+run is OPEN rather than FAIL. The crossing check now passes. The figures are
+in ``runs/signoff.csv``; the main ones follow.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - value
+     - first run (836496b)
+     - second run
    * - setup slack, func SS
-     - -244.6 ps (u_swapper.in_count[0] to a state macro's wen_in)
+     - -244.6 ps
+     - -130.7 ps (``smp_valid`` to the pin register's clock gate)
    * - hold slack, FF
-     - -104.8 ps (scan shift paths in the working set)
+     - -104.8 ps
+     - -198.6 ps (scan shift paths into working-set entries)
    * - slew over 120 ps, SS
      - 875 pins, worst 664 ps
+     - 848 pins, worst 638 ps
+   * - clock slew, TT
+     - 57 ps (SS)
+     - 307 ps at 26 pins (at most 60 ps)
+   * - port skew
+     - within limit
+     - 56.5 ps at one register (at most 55.6 ps)
+   * - clock latency, skew
+     - 314 ps, 182 ps
+     - 351 ps, 292 ps
    * - router violations, DRC violations
      - 0, 0
+     - 0, 0
    * - utilisation
-     - 56.0% (52.0% at placement)
+     - 56.0%
+     - 54.8%
    * - static IR drop
-     - 0.78% (5.5 mV)
+     - 0.78%
+     - 0.86% (6.0 mV)
    * - power at the workload
-     - 76.5 mW, of which 61.4 mW in the macros
-   * - clock latency, skew, clock slew
-     - 314 ps, 182 ps, 57 ps (SS)
+     - 76.5 mW
+     - 76.3 mW, of which 61.4 mW in the macros
+   * - synthesised cells
+     - 31,691
+     - 31,555
 
-The closure stage read the routed stage's extracted parasitics (setup
-+22.3 ps, hold -93.6 ps, 747 slew and capacitance violations), repaired them
-(hold stopped at -29.3 ps with RSZ-0064), and routed every signal net again,
-since a detailed route over the kept wires stopped with DRT-1231 and an
-incremental global route of the changed nets ran past 18 minutes. The new
-wires were not timed again before the database was written, and the sign-off
-figures above are worse than the routed stage's on setup and slew: the
-closure needs a second extraction and repair after its reroute.
+The new exception miss is the constraint that bounded the raw reset's path
+to the gated ready and valid ports: since e2f6b5b it matches no path.
+Removing it changes the slice's constraints and so reruns its whole flow; it
+was left for the next run. The hold misses and the clock slew come from the
+same working-set branches, whose wires the router put on M2 and M3.
 
-The crossing check fails on the raw reset:
+First run
+---------
 
-::
-
-   fail reset/sample_rst_n: sample_rst_n to sts_tile_out: stage 1 of 2 (sts_tile_out)
-   must feed one flip-flop of its own clock and nothing else, and feeds scan_out[2], sts_tile_out, ...
-
-``sts_tile_out`` and ``u_input_stage.open_tiles`` take the raw reset into
-their next state, so the check reads them as synchroniser first stages, and
-their scan connections add the fan-out that it forbids. These flops must
-leave the chains, or their next state must use only the synchronised reset.
-
-Each miss stands in ``signoff/pending``.
+The first run (836496b) repaired once on the routed stage's parasitics and
+rerouted in full without timing the result again; it gave SIGNOFF FAIL on
+slack (-244.6 ps setup, -104.8 ps hold), electrical (875 slew pins, 9 to 10
+capacitance pins) and crossings (the raw reset reached ``sts_tile_out`` and
+``u_input_stage.open_tiles``, whose scan connections broke the synchroniser
+rule). 24 checks passed, DRC, LVS, routing, IR drop, equivalence and gate
+simulation among them.
