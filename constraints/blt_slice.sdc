@@ -37,12 +37,10 @@ set_input_delay {*}$outside -min 0 $north_inputs
 set_output_delay {*}$outside -max $port_output_delay $north_outputs
 set_output_delay {*}$outside -min 0 $north_outputs
 
-# sample_rst_n is asserted at any time, clears the reset synchroniser and
-# gates the ready and valid outputs at once, so it has no clock; its paths
-# must still settle within one sample cycle, and hold does not apply to it
+# sample_rst_n is asserted at any time and clears the reset synchroniser,
+# whose output closes the ready and valid ports at once, so it has no clock;
+# its paths must still settle within one sample cycle, and hold does not
+# apply to it. The bound from the pin to those ports went with the raw
+# reset's gating of them (e2f6b5b): it matched no path after that.
 set_max_delay -ignore_clock_latency $sample_period -from [get_ports sample_rst_n]
 set_false_path -hold -from [get_ports sample_rst_n]
-
-# the gated ready and valid ports count one cycle from the pin alone; the
-# timer adds the port's output delay into the bound, so it is added back
-set_max_delay -ignore_clock_latency [expr {$sample_period + $port_output_delay}] -from [get_ports sample_rst_n] -to [get_ports {smp_ready res_valid sti_ready sto_valid}]
