@@ -36,6 +36,14 @@ lef = "build/blt_slice/blt_slice.lef"
 gds = "build/blt_slice/blt_slice.gds"
 lib = { slow = "build/blt_slice/blt_slice_SS.lib", typical = "build/blt_slice/blt_slice_TT.lib", fast = "build/blt_slice/blt_slice_FF.lib" }
 
+# each hardened slice takes the raw reset into its own two-flop synchroniser,
+# which the slice's sign-off judges; the top reads the slice as a macro
+[[crossing]]
+scheme = "other"
+from = ["sample_rst_n"]
+to = ["u_slice_*.sample_rst_n"]
+reason = "the slice's reset pin feeds only its reset synchroniser, whose two stages the slice's own crossing check passes"
+
 [[crossing]]
 scheme = "reset"
 from = ["sample_rst_n"]
@@ -63,3 +71,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan and the chains are stitched by location"
+
+# AHB-Lite register file: every access completes at once with OKAY
+[[allow]]
+what = "constant_output"
+names = ["hreadyout", "hresp"]
+reason = "the register file answers every access in one cycle with OKAY (interface specification, AHB-Lite), so HREADYOUT is 1 and HRESP is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "htrans[0]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "registers are word-aligned 32-bit words, so the byte address bits are unused; NONSEQ and SEQ transfers are taken alike, so only HTRANS[1] is read; no register field lies above bit 23"

@@ -40,10 +40,13 @@ fail() {
 # working set), so the synthesised netlists are simulated. The kit models
 # only its RVT cells, and the L and SL flavours share their function, so
 # copies of the netlists name every cell as RVT.
+# each copy is numbered: both levels' sign-off netlists are layout/final.v
 copies=""
+index=0
 for netlist in $netlists; do
   [ -r "$netlist" ] || fail "missing $netlist"
-  copy=$out/$(basename "$(dirname "$netlist")")_$(basename "$netlist")
+  index=$((index + 1))
+  copy=$out/${index}_$(basename "$(dirname "$netlist")")_$(basename "$netlist")
   sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' "$netlist" > "$copy"
   copies="$copies $copy"
 done
