@@ -439,7 +439,12 @@ registers must be clocked that much after the slices' clock pins, to meet the
 slice registers level. The slices leave the top's clock net while the tree
 builder builds the register tree, and then get a tree of their own: a root
 buffer at the clock port, one buffer for each half of the die in the row
-channel, and one beside each slice's clock pin.
+channel, and one beside each slice's clock pin. The top's register tree puts
+a buffer at least every 60 um and repairs its own long wires; the slice's
+tree does not, since there that made routed hold worse. The slices' pins lie
+at about 440 to 503 ps and the top's registers at 552 to 732 ps (estimated
+wires, runs, Routing the top), so the slices' registers fall among the
+top's.
 
 Every flop is a scan flop except the synchroniser stages. The chains are
 stitched by location after global placement: four chains in each slice, of

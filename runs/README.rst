@@ -154,6 +154,60 @@ derate.
      -
      - 175,074
      - The top's clock tree
+   * - blt_slice
+     - tree with long-wire repair, routed and extracted
+     - -231.8
+     - -709.5
+     - -297.1
+     - 9
+     -
+     -
+     - Closing the routed slice
+   * - blt_slice
+     - same, after a closure round (repair, full reroute)
+     - -788.3
+     - -396,500
+     - -305.8
+     -
+     -
+     -
+     - Closing the routed slice
+   * - blt_slice
+     - plain tree, routed; kept by the closure; signoff run
+     - -130.7
+     -
+     - -198.6
+     - 9
+     - 0
+     - 11,210
+     - Sign-off of the routed slice
+   * - zouk_blt
+     - hold repair on placement estimates, routed and extracted
+     - -273.9
+     - -4,086
+     - -112.0
+     - 0
+     - 0
+     -
+     - Routing the top
+   * - zouk_blt
+     - repair on routed estimates too, routed and extracted
+     - -150.7
+     - -3,885
+     - -16.2
+     - 0
+     - 0
+     -
+     - Routing the top
+   * - zouk_blt
+     - final run, routed; kept by the closure; signoff run
+     - -189.3
+     -
+     - -25.2
+     - 0
+     -
+     - 174,587
+     - Sign-off of the top
 
 The slice figures come from the RTL as synthesised at each run, which still
 changed between runs (38,672 cells in the first, 31,578 in the last). The
@@ -166,3 +220,8 @@ read-out select (``u_swapper.out_pointer`` to ``sto_data``).
 The slice's detailed placement row and the top's last row are the ``make all``
 build of commit 9169368 at 8 threads (``build/blt_slice/detail.log``: ``setup WNS 121.1 ps``;
 ``build/zouk_blt/detail.log``: ``setup WNS 20.0 ps``).
+
+The rows of this series' last runs: slack from the routed stage's extraction
+(``extracted:`` in ``build/LEVEL/closure.log``) or from ``signoff run`` where
+the stage says so; the two signoff rows are the runs recorded in
+``runs/signoff.csv``. Overflow is the global route's count of gcells.

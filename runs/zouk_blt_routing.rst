@@ -66,3 +66,43 @@ The remaining setup misses are the clock gates of the register slices:
 The port's input budget counts from the mean clock arrival, the gate is
 clocked about 100 ps before its registers, and the gate's setup time at SS is
 about 100 ps.
+
+Final run
+---------
+
+``make all`` at a49225f, against the slice of 680e49e (145.044 um wide, where
+the trials' slice was 145.206 um): the tree put the slices' pins at 439.8 to
+503.3 ps and the top's registers at 552.2 to 732.3 ps (estimated wires).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS
+     - hold WNS
+     - note
+   * - clock tree
+     - -287.0 ps
+     - -157.9 ps
+     - estimated wires, before hold repair
+   * - global route, first
+     - -193.5 ps
+     - -36.4 ps
+     - routed estimates, after hold repair on placement estimates
+   * - global route, repaired
+     - -178.1 ps
+     - +5.2 ps
+     - no overflow; 643 s
+   * - detailed route, extracted
+     - -205.5 ps
+     - -25.2 ps
+     - 0 violations, 435 slew and capacitance misses; 1,607 s
+   * - closure round
+     - -223.1 ps
+     - -15.3 ps
+     - 0 router violations, 444 misses; not kept
+
+The closure stage kept the routed layout, whose worse slack (-205.5 ps) was
+the smaller. Its own checks: SLVT 6.2% of 37,255 cells, hold buffers 9.25% of
+the cell area (5,466), outline 641.520 x 331.560 um (aspect 1.935) with
+channels of 11.772 to 11.988 um.
