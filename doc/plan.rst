@@ -395,11 +395,15 @@ on the west edge (MY, pins east) and half B on the east edge (R0, pins west),
 flush with the core edge and with its south side, so every window pin faces
 the logic between the columns. Three macros are 126 um high, which leaves
 about 16 um of rows above the columns. The four state macros stand in two
-columns beside the working set in the south-west of the middle, with their
-pins towards the logic, and each column leaves a gap of 21.6 um between its
-two macros. The gap carries the horizontal wires between the working set and
-the east half of the slice (swapper, result stage and bus pins), which
-otherwise wind around a 67 um wall of macros. Every macro stands at a y that
+columns beside the working set, west of the middle, with their pins towards
+the logic. The lower macro of each column stands 10.8 um above the south core
+edge and the upper one at the north core edge, which leaves one gap of about
+64 um at mid height. The gap carries the horizontal wires that cross the
+columns: window half A's buses to the quantile estimator in the middle, and
+the working set's wires to the east half of the slice (swapper, result stage
+and bus pins). With a gap of 21.6 um between two macros at mid height, those
+wires wound around the macros, and the globally routed slice missed setup by
+166 ps. Every macro stands at a y that
 is a multiple of the M4 pitch (0.048 um), so that its M4 pins lie on tracks,
 and stacked window macros keep 0.288 um apart. The bus pins leave the south edge between the columns in the order
 sample, result, state-in, state-out from west to east. Clock, reset, scan,

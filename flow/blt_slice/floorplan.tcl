@@ -91,15 +91,17 @@ foreach name $window_b {
   set y [expr {$y + $window_height + $window_gap}]
 }
 
-# state macros in two facing columns, the working set between them; a gap
-# between the two macros of a column lets horizontal wires cross it
+# state macros in two facing columns, the working set between them; the
+# lower macro of each column stands near the south edge and the upper one at
+# the north edge, so that the window A half's buses to the quantile
+# estimator cross the columns in one wide gap at mid height
 set state_a_x [snap [expr {$core_left + $window_width + $state_west_channel}] $site_width]
 set state_b_x [snap [expr {$state_a_x + $state_width + $state_middle_channel}] $site_width]
-set y [snap [expr {$core_bottom + $state_bottom}] $m4_pitch]
-foreach name_a $state_a name_b $state_b {
+set state_south_y [snap [expr {$core_bottom + $state_bottom}] $m4_pitch]
+set state_north_y [expr {floor(($core_top - $state_top - $state_height) / $m4_pitch) * $m4_pitch}]
+foreach name_a $state_a name_b $state_b y [list $state_south_y $state_north_y] {
   place_macro -macro_name $name_a -location [list $state_a_x $y] -orientation MY -exact
   place_macro -macro_name $name_b -location [list $state_b_x $y] -orientation R0 -exact
-  set y [snap [expr {$y + $state_height + $state_gap}] $m4_pitch]
 }
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -120,7 +122,9 @@ set window_b_edge [expr {$core_right - $window_width - $macro_halo}]
 create_blockage -region [list $window_a_edge $core_bottom [expr {$window_a_edge + $buffer_room}] $core_top] -max_density $buffer_room_density
 create_blockage -region [list [expr {$window_b_edge - $buffer_room}] $core_bottom $window_b_edge $core_top] -max_density $buffer_room_density
 foreach x [list [expr {$state_a_x + $state_width + $macro_halo}] [expr {$state_b_x - $macro_halo - $buffer_room}]] {
-  create_blockage -region [list $x [expr {$core_bottom + $state_bottom}] [expr {$x + $buffer_room}] [expr {$core_bottom + $state_bottom + 2 * $state_height + $state_gap}]] -max_density $buffer_room_density
+  foreach y [list $state_south_y $state_north_y] {
+    create_blockage -region [list $x $y [expr {$x + $buffer_room}] [expr {$y + $state_height}]] -max_density $buffer_room_density
+  }
 }
 create_blockage -region [list $window_a_edge $core_bottom $window_b_edge [expr {$core_bottom + $buffer_room}]] -max_density $buffer_room_density
 

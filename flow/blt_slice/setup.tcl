@@ -25,7 +25,7 @@ set macro_halo 1.08
 set state_bottom 10.8
 set state_west_channel 10.8
 set state_middle_channel 17.28
-set state_gap 21.6
+set state_top 0
 set window_gap 0.288
 set buffer_room 3.0
 set buffer_room_density 50
@@ -35,9 +35,9 @@ set stripe_offset 2.7
 # routing
 set min_layer M2
 set max_layer M5
-# clocks may use M2, the only horizontal layer besides M4, where every macro
-# pin escapes
-set clock_min_layer M2
+# clocks stay on M4 and M5, whose resistance the tree builder's M5 wire
+# model matches; gated branches routed on M2 and M3 came out 250 ps late
+set clock_min_layer M4
 set route_adjustment 0.25
 
 # placement
