@@ -11,18 +11,44 @@ set core_top [[$block getCoreArea] yMax]
 # the timing-driven placer's repeaters stay where the registers were: chains
 # of them were left in the row channel, and a strip register's path to its
 # pin ran up to the channel and back twice (-191 ps on sto_data[33] after the
-# tree); those that drive one load go, and the resize stage buffers the nets
-# at their new length; its buffer trees stay (without them the synchronised
-# reset's tree from repair_design missed setup by 613 ps)
-proc single_load {inst} {
-  set net [[$inst findITerm Y] getNet]
-  return [expr {$net ne "NULL" && [llength [$net getITerms]] == 2 && [llength [$net getBTerms]] == 0}]
+# tree; sto_ready[0] still ran to the row channel and back through one of
+# them, -189 ps at sign-off); they go, before and after the second placement,
+# and the resize stage buffers the nets at their new length. The synchronised
+# reset's tree stays, since the tree that repair_design built in its place
+# missed setup by 613 ps
+proc tree_below {net} {
+  set found {}
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    set inst [$term getInst]
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+    lappend found [$inst getName]
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend found {*}[tree_below [$output getNet]]
+      }
+    }
+  }
+  return $found
 }
-set placer_buffers [lmap inst [$block getInsts] {expr {[string match place* [$inst getName]] && [single_load $inst] ? [$inst getName] : [continue]}}]
-if {[llength $placer_buffers] > 0} {
-  remove_buffers {*}$placer_buffers
+proc remove_placer_buffers {} {
+  global block
+  set reset_tree {}
+  foreach inst [$block getInsts] {
+    if {![string match u_reset_sync.* [$inst getName]]} continue
+    foreach term [$inst getITerms] {
+      if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+        lappend reset_tree {*}[tree_below [$term getNet]]
+      }
+    }
+  }
+  set placer_buffers [lmap inst [$block getInsts] {expr {[string match place* [$inst getName]] && [$inst getName] ni $reset_tree ? [$inst getName] : [continue]}}]
+  if {[llength $placer_buffers] > 0} {
+    remove_buffers {*}$placer_buffers
+  }
+  puts "place: [llength $placer_buffers] buffers of the placer removed, [llength $reset_tree] cells of the reset tree kept"
 }
-puts "place: [llength $placer_buffers] buffers of the placer removed"
+remove_placer_buffers
 
 set moved 0
 set held {}
@@ -76,6 +102,7 @@ puts "place: $joined cells of their next-state logic held beside them"
 
 
 global_placement {*}$place_options -density $place_density -incremental
+remove_placer_buffers
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
