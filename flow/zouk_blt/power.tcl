@@ -18,7 +18,7 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # the M6 straps land on every slice's M5 supply pins
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells blt_slice \
-  -halo [list $slice_halo $slice_halo $slice_halo $slice_halo]
+  -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
 add_pdn_connect -grid slices -layers {M5 M6}
 
 pdngen

@@ -22,6 +22,10 @@ set channel 12.0
 set south_strip 16.2
 set north_strip 10.8
 set slice_halo 1.08
+# the core grid stops short of the slices by half the rows' halo: at the full
+# halo the M5 straps ended below the last row's outer rail, which was then fed
+# only in the channels (68 mV of drop on VSS)
+set grid_halo 0.54
 set stripe_pitch 10.8
 
 # routing
