@@ -12,12 +12,13 @@ proc read_extracted {spef} {
 read_extracted $build/route.spef
 timing_summary extracted
 
-# each net's pins and their places, to find the nets that a repair touches
+# each net's pins, their cells and places, to find the nets that a repair
+# touches
 proc net_pins {} {
   set pins {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial]} continue
-    dict set pins [$net getName] [lsort [lmap term [$net getITerms] {list [[$term getInst] getName] [[$term getMTerm] getName] [[$term getInst] getLocation]}]]
+    dict set pins [$net getName] [lsort [lmap term [$net getITerms] {list [[$term getInst] getName] [[[$term getInst] getMaster] getName] [[$term getMTerm] getName] [[$term getInst] getLocation]}]]
   }
   return $pins
 }
@@ -47,10 +48,8 @@ proc write_final {} {
   write_verilog $build/final.v
 }
 
-# rounds of repair and reroute by level: on the slice, three rounds made it
-# worse or left the router stuck at 9 to 15 violations; on the top one round
-# took setup from -274 to -202 ps and hold from -112 to -12 ps
-set closure_rounds [dict get {blt_slice 0 zouk_blt 1} $level]
+# one round of repair and reroute at each level
+set closure_rounds 1
 
 # the misses as one figure: the worse slack, then the electrical count
 proc score {} {
@@ -76,14 +75,28 @@ filler_placement $fillers
 write_final
 keep_as closure_routed
 
-# repair on extracted parasitics, route again, extract again, and keep
-# whichever layout has the smaller miss: a round repairs new nets on wire-load
-# estimates (EST-0027) and reroutes every net, and on the slice one such round
-# took setup from -232 to -788 ps
+# repair on extracted parasitics as an ECO, route again along the kept
+# global routes, extract again, and keep whichever layout has the smaller
+# miss. Only new and resized cells move, and only the changed nets get new
+# global routes: rounds that routed every net from a fresh global route took
+# the slice's setup from -232 to -788 ps
+proc placed_cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set cells [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+  return $cells
+}
+
 for {set round 1} {$round <= $closure_rounds} {incr round} {
   if {![misses "before round $round"]} break
   remove_fillers
   set before [net_pins]
+  set cells [placed_cells]
+  set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
+  global_route -start_incremental
   # the kit's delay cells serve hold repair alone: as wire buffers in
   # repair_design they drove 25 fF with a slew of 478 ps
   set_dont_use $delay_cells
@@ -96,7 +109,21 @@ for {set round 1} {$round <= $closure_rounds} {incr round} {
     puts "hold repair stopped: $message"
   }
   set_dont_use $delay_cells
+
+  # cells that the repair left as they were are locked while the new and
+  # resized ones are legalised
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name] && [dict get $cells $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   set after [net_pins]
   set changed 0
   dict for {name pins} $after {
@@ -105,18 +132,17 @@ for {set round 1} {$round <= $closure_rounds} {incr round} {
     }
   }
   puts "closure round $round: $changed nets changed by the repair"
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/closure.congestion.rpt
 
-  # a detailed route over the kept wires stopped with DRT-1231 (a pin with no
-  # access point), and an incremental global route of the changed nets ran
-  # past 18 minutes, so every signal net is routed again from the start
+  # the global routes stay and every detailed wire goes: over the kept
+  # wires, the detailed router found no access point for a flop's scan input
+  # (DRT-1231) after the repair's legalisation
   foreach net [[ord::get_db_block] getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
   filler_placement $fillers
-  set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
-  global_route -congestion_report_file $reports/closure.congestion.rpt -allow_congestion
   detailed_route -output_drc $reports/closure.drc.rpt -droute_end_iter 64 -verbose 1
   # extraction drops the router's patches from the session's database, so
   # the database is written first
