@@ -40,7 +40,7 @@ for level in blt_slice zouk_blt; do
 done
 step slice-outline openroad_check build/blt_slice/final.odb scripts/checks/slice_outline.tcl
 step top-channels openroad_check build/zouk_blt/final.odb scripts/checks/top_channels.tcl
-step ir-split python3 scripts/checks/ir_split.py build/signoff/blt_slice/report.json build/signoff/zouk_blt/report.json
+step ir-split python3 scripts/checks/ir_split.py build/signoff/blt_slice/report.json build/signoff/zouk_blt/report.json build/signoff/zouk_blt/ir u_slice_
 
 # the final netlists as the command wrote them, and its parasitics
 slice=build/signoff/blt_slice
