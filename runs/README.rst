@@ -208,6 +208,54 @@ derate.
      -
      - 174,587
      - Sign-off of the top
+   * - blt_slice
+     - clocks on M4 and M5, state macros at mid height; first global route
+       (4 threads to the tree)
+     - -165.6
+     - -289.0
+     - -147.1
+     - 0
+     -
+     -
+     - State macro rows and clock layers
+   * - blt_slice
+     - lower state macros on the south edge, upper at the north edge; first
+       global route (4 threads to the tree)
+     - -512.8
+     - -10,426
+     - -235.2
+     - 1
+     -
+     - 11,301
+     - State macro rows and clock layers
+   * - blt_slice
+     - lower state macros 10.8 um up, upper at the north edge; routed and
+       extracted (4 threads to the tree, 8 after)
+     - +30.9
+     - 0
+     - +3.4
+     - 0
+     - 0
+     - 11,326
+     - State macro rows and clock layers
+   * - blt_slice
+     - same, core for 1.21 times the cells; routed and extracted
+     - +19.6
+     - 0
+     - +5.1
+     - 0
+     - 0
+     -
+     - State macro rows and clock layers
+   * - blt_slice
+     - same, after the closure's ECO round; signoff run
+     - +17.9
+     - 0
+     - -0.8
+     - 0
+     - 0
+     - 11,302
+     - Closing the routed slice; Sign-off of the routed slice
 
 The slice figures come from the RTL as synthesised at each run, which still
 changed between runs (38,672 cells in the first, 31,578 in the last). The

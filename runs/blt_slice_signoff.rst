@@ -1,6 +1,71 @@
 Sign-off of the routed slice
 ============================
 
+Third run
+---------
+
+The slice was built again with the state macro rows and clock layers of
+7332b77, the core of 3b597a5 and the closure's ECO round of 36fc59f (runs,
+State macro rows and clock layers; Closing the routed slice).
+``signoff run signoff/blt_slice.toml --record`` first gave SIGNOFF FAIL on a
+hold miss of 0.8 ps, the result bus registers' port skew and the clock slew
+of five result stage entries, which the pending rows did not yet name. With
+those rows, the second run gave:
+
+::
+
+   OPEN  electrical   7 of 13 items passed
+   OPEN  slack        40 of 42 items passed
+   OPEN  clocks       5 of 10 items passed
+   SIGNOFF OPEN blt_slice (not signed off): 24 passed; open: electrical, slack, clocks
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - second run (680e49e)
+     - third run
+   * - setup slack, SS
+     - -130.7 ps
+     - +17.9 ps
+   * - hold slack, FF
+     - -198.6 ps
+     - -0.8 ps (``res_ready`` to the result register slice's clock gate)
+   * - slew over 120 ps, SS
+     - 848 pins, worst 638 ps
+     - 14 pins, worst 256 ps, all on clock nets
+   * - clock slew, TT
+     - 307 ps at 26 pins
+     - 62.7 ps at 5 pins (at most 60 ps)
+   * - port skew, SS
+     - 56.5 ps at 1 register
+     - 66.9 ps at 32 of 562 registers (at most 55.6 ps)
+   * - clock latency, skew
+     - 351 ps, 292 ps
+     - 296 ps, 143 ps
+   * - utilisation
+     - 54.8%
+     - 52.3%
+   * - static IR drop
+     - 0.86%
+     - 0.77% (5.4 mV)
+   * - power at the workload
+     - 76.3 mW
+     - 76.0 mW
+   * - outline
+     - 145.044 x 145.260 um
+     - 149.634 x 149.850 um
+
+Mutants (30 of 30, 19 of 20 in control logic), coverage, gate simulation,
+equivalence, crossings, DRC, LVS, routing and IR drop passed. The remaining
+misses all sit on the register tree: seven leaf buffers driven by one delay
+buffer over a wide net, the state macros' clock pins, and the branch that
+clocks the result bus registers late. A tree with a buffer every 60 um
+(``-distance_between_buffers 60``) took the leaf buffers off the slew list at
+global route, with setup at +23.1 ps and hold at +9.8 ps there; the state
+macros' clock pins still read 147 to 177 ps. It was not taken into this
+build, since a new slice rebuilds the top from its floorplan.
+
 Second run
 ----------
 
