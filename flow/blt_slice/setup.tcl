@@ -15,7 +15,7 @@ set scan_chains 4
 
 # floorplan
 set target_utilisation 0.52
-set cell_growth 1.21
+set cell_growth 1.07
 set die_margin 1.08
 set window_a_pattern {g_memory?0?.*u_window*}
 set window_b_pattern {g_memory?1?.*u_window*}
