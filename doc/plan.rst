@@ -388,9 +388,9 @@ Floorplan
 
 The slice is near-square at 52% utilisation (standard cells, taps and macros
 over the core), routed on M1 to M5 with its supply pins on M5. Its size
-follows from synthesis: 4,934 um2 of cells, grown by 21% for scan, taps, the
-tree and repair (the factor that a routed slice of the same RTL showed), and
-5,337 um2 of macros give a core of 147.5 x 147.7 um at 52%. The
+follows from synthesis: 4,934 um2 of cells, grown by 7% for the scan flops,
+and 5,337 um2 of macros give a core of 143.0 x 143.1 um at 52% as placed. The
+clock tree, hold buffers and repair take the routed slice to about 55%. The
 window halves stand as two columns of three stacked ``fakeram_256x64``, half A
 on the west edge (MY, pins east) and half B on the east edge (R0, pins west),
 flush with the core edge and with its south side, so every window pin faces

@@ -248,7 +248,7 @@ derate.
      -
      - State macro rows and clock layers
    * - blt_slice
-     - same, after the closure's ECO round; signoff run
+     - same core (1.21), after the closure's ECO round; signoff run, given up
      - +17.9
      - 0
      - -0.8

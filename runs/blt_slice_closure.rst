@@ -110,7 +110,7 @@ routed clean and improved every figure:
    * - core for 1.07 times the cells
      - +30.9 ps setup, +3.4 ps hold, 23 slew and capacitance misses
      - +27.8 ps, +8.2 ps, 14
-   * - core for 1.21 times the cells (the slice of 3b597a5)
+   * - core for 1.21 times the cells (3b597a5, given up)
      - +19.6 ps, +5.1 ps, 38
      - +22.0 ps, +9.3 ps, 14
 

@@ -97,8 +97,12 @@ violations, and extraction gave:
 slack in both modes at every corner, clock slew and port skew; only 23 slew
 pins (worst 141.8 ps at ``clock_macro_buffer_8/A``) were left in the
 electrical group. Its cells and taps had grown to 5,988.5 um2, 1.21 times the
-4,934 um2 of synthesis, so utilisation came to 55.4% against 52% +- 2. The
-last run sizes the core for that growth (147.5 x 147.7 um): 52.3% routed,
-hold buffers 7.57% of the cell area, setup +19.6 ps and hold +5.1 ps
-extracted, 38 slew and capacitance misses, 0 router violations. That layout
-is the one that the closure stage starts from.
+4,934 um2 of synthesis, so utilisation came to 55.4% routed against 52% +-
+2. A core sized for that growth (147.5 x 147.7 um, 3b597a5) read 52.3%
+routed, with hold buffers at 7.57% of the cell area, setup +19.6 ps and hold
++5.1 ps extracted and 38 slew and capacitance misses. It was given up: the
+plan's 52% is the placed utilisation, which the flow check in CI holds, and
+there it read 48.9%; its wider tree also missed hold by 0.8 ps, port skew by
+11.3 ps and clock slew by 2.7 ps at sign-off (runs, Sign-off of the routed
+slice). The flow went back to the core of 1.07 times the cells, and the
+closure stage starts from the layout above.

@@ -1,12 +1,14 @@
 Sign-off of the routed slice
 ============================
 
-Third run
----------
+Third run, with the larger core
+-------------------------------
 
 The slice was built again with the state macro rows and clock layers of
-7332b77, the core of 3b597a5 and the closure's ECO round of 36fc59f (runs,
-State macro rows and clock layers; Closing the routed slice).
+7332b77, the core of 3b597a5 (sized for 1.21 times the synthesised cells) and
+the closure's ECO round of 36fc59f (runs, State macro rows and clock layers;
+Closing the routed slice). That core was given up afterwards, since the
+placed slice read 48.9% against the plan's 52%.
 ``signoff run signoff/blt_slice.toml --record`` first gave SIGNOFF FAIL on a
 hold miss of 0.8 ps, the result bus registers' port skew and the clock slew
 of five result stage entries, which the pending rows did not yet name. With
@@ -64,7 +66,9 @@ clocks the result bus registers late. A tree with a buffer every 60 um
 (``-distance_between_buffers 60``) took the leaf buffers off the slew list at
 global route, with setup at +23.1 ps and hold at +9.8 ps there; the state
 macros' clock pins still read 147 to 177 ps. It was not taken into this
-build, since a new slice rebuilds the top from its floorplan.
+build, since a new slice rebuilds the top from its floorplan. The
+figures of this run were recorded in ``runs/signoff.csv`` and are replaced
+there by the next run's.
 
 Second run
 ----------
