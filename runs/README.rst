@@ -256,6 +256,16 @@ derate.
      - 0
      - 11,302
      - Closing the routed slice; Sign-off of the routed slice
+   * - blt_slice
+     - core for 1.07 times the cells (f1f01d5), after the closure's ECO
+       round; signoff run
+     - +26.2
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 11,251
+     - Sign-off of the routed slice
 
 The slice figures come from the RTL as synthesised at each run, which still
 changed between runs (38,672 cells in the first, 31,578 in the last). The

@@ -1,6 +1,40 @@
 Sign-off of the routed slice
 ============================
 
+Fourth run
+----------
+
+The slice of 7332b77's floorplan and clock layers, with the core for 1.07
+times the synthesised cells (f1f01d5) and the closure's ECO round.
+``signoff run signoff/blt_slice.toml --record`` gave:
+
+::
+
+   OPEN  electrical   7 of 13 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       10 of 10 items passed
+   SIGNOFF OPEN blt_slice (not signed off): 26 passed; open: electrical
+
+Setup is +26.2 ps at SS and hold +8.2 ps, with 0 DRC and 0 router
+violations, LVS, IR drop (0.59%, 4.1 mV), mutants (30 of 30, 19 of 20 in
+control logic), coverage, gate simulation, equivalence and crossings passing.
+The only open item is 14 slew pins at SS (3 at TT and FF), up to 143.0 ps:
+three macro clock buffers' inputs, the state macro's clock pins and one leaf
+buffer on clock nets, which the closure's ``repair_design`` leaves alone, and
+nine data pins of 123 to 135 ps whose wires the closure round's detailed
+route made longer than its repair had estimated. The clock tree's latency is
+281 ps and its skew 63 ps; port skew 23.4 ps, clock slew 43 ps. Power at the
+workload is 76.1 mW, of which 61.4 mW in the macros.
+
+The project's own checks on this layout: SLVT 10.0% and hold buffers 6.55%
+of the cell area (3,841) pass, the four-state simulation and the scan shift
+through all four chains pass, and utilisation is 55.4% routed (52.0% placed)
+against 52% +- 2, which stays listed. The macros are clocked -18.2 to
++54.7 ps from their launching registers at the tree stage (estimated wires),
+outside the plan's 20 ps: the macro buffers that moved up the tree now stand
+halfway to their new driver, and their long output wire makes half B's
+window macros late.
+
 Third run, with the larger core
 -------------------------------
 
