@@ -29,6 +29,32 @@ buffer trees stay: without them the synchronised reset's tree, rebuilt by
 +18.6 ps instead of -23.2 ps, and the global route, which had been maze
 routing for over 30 minutes, took 19 s with no overflow.
 
+The top signed off at a49225f still missed setup by 189.3 ps on
+``sto_ready[0]`` to its register slice's clock gate: the path ran from the
+pin at x = 54 um up the west channel to a placer repeater at (68, 164) um in
+the row channel and back down to the gate at (112, 7) um, through nine
+buffers. That repeater had not been taken out with the single-load ones. Every
+placer repeater outside the synchronised reset's tree is now removed, before
+and after the second placement (5,664 removed, 86 cells of the reset tree
+kept). Run with the slice views of 680e49e, from the floorplan of a49225f at
+3 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - a49225f
+     - all placer repeaters removed
+   * - clock tree, setup
+     - -467.6 ps
+     - -68.7 ps
+   * - global route after repair, setup / hold
+     - -178.1 / +5.2 ps
+     - -5.2 / -21.2 ps
+
+The resize stage took 448 s instead of 36 s, since it buffers every net that
+the repeaters had served.
+
 Global and detailed route
 -------------------------
 
