@@ -428,18 +428,20 @@ Clock trees and scan
 --------------------
 
 The slice's tree is built from ``BUFx12f`` at the root and ``BUFx4``,
-``BUFx6f`` and ``BUFx12f`` below it, with its wires on M2 to M5. The tree
+``BUFx6f`` and ``BUFx12f`` below it, with its wires on M4 and M5. The tree
 builder would put the ten macros on a tree of their own, clocked well ahead of
 the registers that drive them, so their clock pins leave the net before the
 tree is built. Each macro then gets a copy of the leaf buffer that clocks most
 of its launching registers, fed from that leaf's input, and a macro that this
 still clocks late takes its clock one level up the tree when that brings it
-nearer its registers. The plan is within about 20 ps of the launching
-registers (design review, R7). Hold is repaired at SS and FF with a margin of
+nearer its registers, and that buffer then stands halfway between the macro
+and the tree buffer whose input it takes. The plan is within about 20 ps of
+the launching registers (design review, R7); the routed slice of f1f01d5 is
+at -18.2 to +54.7 ps after its tree (``cts.macros.rpt``), which is open. Hold is repaired at SS and FF with a margin of
 10 ps, with the kit's delay cells allowed as hold buffers.
 
 The slice's timing view carries its tree's insertion delay on the clock pin
-(``max_clock_tree_path``, 230 ps at SS on the routed slice). The top's port
+(``max_clock_tree_path``, 212 to 223 ps at SS on the routed slice of f1f01d5). The top's port
 registers must be clocked that much after the slices' clock pins, to meet the
 slice registers level. The slices leave the top's clock net while the tree
 builder builds the register tree, and then get a tree of their own: a root
@@ -447,9 +449,10 @@ buffer at the clock port, one buffer for each half of the die in the row
 channel, and one beside each slice's clock pin. The top's register tree puts
 a buffer at least every 60 um and repairs its own long wires; the slice's
 tree does not, since there that made routed hold worse. The slices' pins lie
-at about 440 to 503 ps and the top's registers at 552 to 732 ps (estimated
-wires, runs, Routing the top), so the slices' registers fall among the
-top's.
+at 439 to 503 ps and the top's registers at 519 to 754 ps (estimated wires,
+the top of f1f01d5), so the slices' registers fall among the top's but late
+in their spread; paths from the top's registers into the slices take most of
+the top's hold buffers.
 
 Every flop is a scan flop except the synchroniser stages. The chains are
 stitched by location after global placement: four chains in each slice, of

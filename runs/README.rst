@@ -266,6 +266,26 @@ derate.
      - 0
      - 11,251
      - Sign-off of the routed slice
+   * - zouk_blt
+     - all placer repeaters removed, slice views of 680e49e; global route after
+       repair (3 threads)
+     - -5.2
+     -
+     - -21.2
+     - 0
+     -
+     - 174,522
+     - Routing the top
+   * - zouk_blt
+     - f1f01d5 with the slice of its fourth sign-off; routed and extracted,
+       kept by the closure; signoff run
+     - -24.0
+     -
+     - -19.9
+     - 0
+     - 0
+     - 174,141
+     - Sign-off of the routed top
 
 The slice figures come from the RTL as synthesised at each run, which still
 changed between runs (38,672 cells in the first, 31,578 in the last). The

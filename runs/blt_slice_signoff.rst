@@ -31,9 +31,10 @@ of the cell area (3,841) pass, the four-state simulation and the scan shift
 through all four chains pass, and utilisation is 55.4% routed (52.0% placed)
 against 52% +- 2, which stays listed. The macros are clocked -18.2 to
 +54.7 ps from their launching registers at the tree stage (estimated wires),
-outside the plan's 20 ps: the macro buffers that moved up the tree now stand
-halfway to their new driver, and their long output wire makes half B's
-window macros late.
+outside the plan's 20 ps, against -3.1 to +12.8 ps at 680e49e. Since then
+the clocks moved to M4 and M5 and a macro buffer that moves up the tree
+stands halfway to its new driver; which of the two made half B's window
+macros late was not separated.
 
 Third run, with the larger core
 -------------------------------

@@ -67,8 +67,13 @@ should. The broken copies were made by hand for these runs.
      - ``u_slice_2`` moved 2 um east; a die 70 um taller
      - failed: channels of 10.042 to 14.042 um; aspect 1.600
    * - ``scripts/checks/ir_split.py``
-     - a top report with 1.62% of IR drop
+     - a top report with 1.62% of IR drop (the first version, which read the
+       command's figure)
      - failed: ``zouk_blt 1.620% (each at most 1.5%)``
+   * - ``scripts/checks/ir_split.py``, reading the top's own cells
+     - the top of a49225f, whose last strip row's VSS rail was fed only in
+       the channels
+     - failed: ``zouk_blt 9.724% at its own cells (wire26626 on VSS ...)``
    * - ``scripts/flat/run.sh``
      - a top netlist with ``u_slice_3`` renamed; the top's SPEF given as the
        slice's

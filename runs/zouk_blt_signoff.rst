@@ -1,6 +1,87 @@
 Sign-off of the routed top
 ==========================
 
+Second run
+----------
+
+The top was built again by ``make all`` at f1f01d5 around the slice of its
+fourth sign-off run: every placer repeater outside the reset tree removed
+(f3829c9), the core grid 0.54 um from the slices (78e9776), and the closure's
+ECO round (36fc59f), which this time missed setup by more (-190.5 ps on the
+synchronised reset's paths) and was not kept. ``signoff run
+signoff/zouk_blt.toml`` first gave SIGNOFF FAIL only on the output setup row,
+under which nothing failed any more. With the pending rows of 6de4098 the
+recorded run gave:
+
+::
+
+   OPEN  electrical   7 of 13 items passed
+   OPEN  slack        29 of 36 items passed
+   OPEN  clocks       11 of 16 items passed
+   OPEN  ir           0 of 2 items passed
+   OPEN  levels       0 of 1 items passed
+   SIGNOFF OPEN zouk_blt (not signed off): 24 passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first run (a49225f)
+     - second run
+   * - setup slack, func SS
+     - -189.3 ps
+     - -24.0 ps (``sti_valid[6]`` to ``g_port[6].u_sti.in_ready``)
+   * - hold slack, SS and FF
+     - -25.2 ps, -20.6 ps
+     - -19.9 ps, -19.3 ps
+   * - slew over 120 ps, SS
+     - 435 pins, worst 448 ps
+     - 515 pins, worst 436 ps (``clock_slice_half_1/A``)
+   * - port skew, SS
+     - 125.3 ps
+     - 150.3 ps (``g_port[7].u_res.in_ready``)
+   * - clock slew, TT
+     - 79 ps at 2 pins
+     - 77.0 ps at 2 pins
+   * - IR drop, VDD and VSS
+     - 7.48%, 9.72%
+     - 7.46%, 7.35%, at the slices' lumped nodes
+   * - worst drop at the top's own cells
+     - 0.42% on VDD, 9.72% on VSS
+     - 0.41% on VDD, 0.43% on VSS
+   * - power at the workload
+     - 628.5 mW
+     - 626.8 mW
+   * - DRC, router violations, LVS
+     - 0, 0, pass
+     - 0, 0, pass
+   * - mutants
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+
+Structure and crossings now pass in the full run. The VSS figure of the first
+run was real: the last row of the south strip and of the row channel had its
+outer VSS rail fed only in the channels, every 157 um, since the M5 straps
+ended below it; with the grid 0.54 um from the slices every strap reaches it.
+What the command reports now is each slice's own current put on one node at
+its centre (``u_slice_0`` on M1 at (84.4, 247.1) um, 52.2 mV), while no cell of
+the top reads more than 2.98 mV. A run of the command's own IR script on the
+top of a49225f with the slices' power set to zero read 2.90 mV (0.41%) on the
+same grid. The row is listed with a reason that starts with ``tool:``, and
+``scripts/checks/ir_split.py`` stands in with the top's own cells: 0.426% on
+VSS, 1.015% with the slice's 0.590%.
+
+The project's own checks on this layout: SLVT 6.1%, channels 11.772 to
+11.988 um and aspect 1.935 pass, the four-state simulation and the scan shift
+through all 34 chains pass; hold buffers are 9.57% of the cell area (5,709)
+against under 8%. Flat timing across the hierarchy gives setup -45.5 ps (SS
+func, the same input ports) and hold -14.2 ps (FF, ``g_port[6].u_sto``), and
+the sample clock spreads 231.6 ps at SS (180.8 ps at FF) against 100 ps, from
+the top's register slices at 507 ps to ``g_port[7].u_res`` at 739 ps: the
+slices' registers now lie among the top's, and the spread is the top's own.
+
+First run
+---------
 The top of a49225f (runs, Routing the top, Final run) with the slice of
 680e49e as its hardened block was given ``signoff run signoff/zouk_blt.toml
 --record`` in full, with the configuration and pending rows of 62b97bf:
