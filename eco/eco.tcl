@@ -74,6 +74,8 @@ set eco_max_move {1 1}
 remove_fillers
 set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
 global_route -start_incremental
+source flow/common/detour.tcl
+puts "eco: [buffer_detours 60 [cell_name BUFx12f]] buffers on detoured nets"
 set_dont_use $delay_cells
 repair_design -slew_margin $eco_slew_margin -cap_margin 10
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_buffer_removal
@@ -132,7 +134,55 @@ foreach inst [$block getInsts] {
     dict set resized_cells $name 1
   }
 }
+# the kit macros' pin edges: new cells stay out of a band in front of them
+# while they are legalised. Twenty changed cells within 3.5 um of a state
+# macro's pin edge left the detailed router with spacing markers there that
+# it did not clear. The cells already there stay where they are
+set eco_pin_band 3.5
+proc pin_edge_bands {depth} {
+  global macro_names
+  set block [ord::get_db_block]
+  set reach [expr {round($depth * [$block getDbUnitsPerMicron])}]
+  set core [$block getCoreArea]
+  set bands {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $macro_names} continue
+    set box [$inst getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+    set counts {west 0 east 0 south 0 north 0}
+    foreach term [$inst getITerms] {
+      if {[$term getSigType] in {POWER GROUND} || [$term getNet] eq "NULL"} continue
+      set pin [$term getBBox]
+      set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      set distances [list west [expr {$x - $x1}] east [expr {$x2 - $x}] south [expr {$y - $y1}] north [expr {$y2 - $y}]]
+      set edge [lindex [lsort -stride 2 -index 1 -integer $distances] 0]
+      dict incr counts $edge
+    }
+    set edge [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+    switch $edge {
+      west {set band [list [expr {$x1 - $reach}] $y1 $x1 $y2]}
+      east {set band [list $x2 $y1 [expr {$x2 + $reach}] $y2]}
+      south {set band [list $x1 [expr {$y1 - $reach}] $x2 $y1]}
+      north {set band [list $x1 $y2 $x2 [expr {$y2 + $reach}]]}
+    }
+    lassign $band bx1 by1 bx2 by2
+    set bx1 [expr {max($bx1, [$core xMin])}]
+    set by1 [expr {max($by1, [$core yMin])}]
+    set bx2 [expr {min($bx2, [$core xMax])}]
+    set by2 [expr {min($by2, [$core yMax])}]
+    if {$bx2 > $bx1 && $by2 > $by1} {
+      lappend bands [odb::dbBlockage_create $block $bx1 $by1 $bx2 $by2]
+    }
+  }
+  return $bands
+}
+set bands [pin_edge_bands $eco_pin_band]
+puts "eco: [llength $bands] bands in front of the kit macros' pin edges"
 set unplaced [legalise $new_cells]
+foreach band $bands {
+  odb::dbBlockage_destroy $band
+}
 if {$unplaced ne {}} {
   error "eco: new cells found no room: $unplaced"
 }

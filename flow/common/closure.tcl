@@ -48,8 +48,13 @@ proc write_final {} {
   write_verilog $build/final.v
 }
 
-# one round of repair and reroute at each level
-set closure_rounds 1
+source flow/common/reroute.tcl
+source flow/common/detour.tcl
+
+# rounds of repair and reroute: a second round at the slice takes up what
+# the first one's detailed route left; a round at the top takes over half an
+# hour
+set closure_rounds [expr {$level eq "blt_slice" ? 2 : 1}]
 
 # the misses as one figure: the worse slack, then the electrical count
 proc score {} {
@@ -97,6 +102,7 @@ for {set round 1} {$round <= $closure_rounds} {incr round} {
   set cells [placed_cells]
   set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
   global_route -start_incremental
+  puts "closure round $round: [buffer_detours 60 [cell_name BUFx12f]] buffers on detoured nets"
   # the kit's delay cells serve hold repair alone: as wire buffers in
   # repair_design they drove 25 fF with a slew of 478 ps
   set_dont_use $delay_cells
@@ -124,26 +130,21 @@ for {set round 1} {$round <= $closure_rounds} {incr round} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  set after [net_pins]
-  set changed 0
-  dict for {name pins} $after {
+  set changed {}
+  dict for {name pins} [net_pins] {
     if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-      incr changed
+      lappend changed $name
     }
   }
-  puts "closure round $round: $changed nets changed by the repair"
+  puts "closure round $round: [llength $changed] nets changed by the repair"
   global_route -end_incremental -allow_congestion -congestion_report_file $reports/closure.congestion.rpt
 
-  # the global routes stay and every detailed wire goes: over the kept
-  # wires, the detailed router found no access point for a flop's scan input
-  # (DRT-1231) after the repair's legalisation
-  foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
+  # only the changed nets are routed again: a round that took every detailed
+  # wire away and routed the top again along its kept global routes took its
+  # setup from +2.7 to -21.7 ps and its slew and capacitance misses from 131
+  # to 323
   filler_placement $fillers
-  detailed_route -output_drc $reports/closure.drc.rpt -droute_end_iter 64 -verbose 1
+  set markers [reroute_changed $changed $reports/closure.drc.rpt 64 "closure round $round"]
   # extraction drops the router's patches from the session's database, so
   # the database is written first
   write_final
@@ -155,13 +156,6 @@ for {set round 1} {$round <= $closure_rounds} {incr round} {
   set round_score [score]
   # a layout that the router left with violations, or whose report is
   # missing, is never taken
-  set markers unknown
-  if {[file exists $reports/closure.drc.rpt]} {
-    set drc [open $reports/closure.drc.rpt]
-    set markers [regexp -all {violation type} [read $drc]]
-    close $drc
-  }
-  puts "closure round $round: $markers router violations"
   if {$markers eq "0" && [better $round_score $best_score]} {
     set best_score $round_score
     set best round$round

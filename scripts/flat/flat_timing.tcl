@@ -33,6 +33,10 @@ proc read_lines {file} {
 source flow/common/libs.tcl
 set libs [concat [corner_libs $corner] $macro_libs]
 set sdc_files [list constraints/zouk_blt_$mode.sdc constraints/zouk_blt.sdc]
+# a revision's own constraints, read last (the production stepping's)
+if {[info exists ::env(FLAT_REVISION_SDC)] && $::env(FLAT_REVISION_SDC) ne ""} {
+  lappend sdc_files $::env(FLAT_REVISION_SDC)
+}
 set inputs [concat $libs [list $slice_netlist $top_netlist] $sdc_files]
 if {$with_parasitics} {
   set slice_spef $::env(FLAT_SLICE_SPEF)/$corner.spef

@@ -1,6 +1,7 @@
 #!/bin/sh
 # usage: scripts/flat/run.sh SLICE_NETLIST TOP_NETLIST SLICE_SPEF_FOLDER TOP_SPEF_FOLDER
 #        scripts/flat/run.sh --no-spef SLICE_NETLIST TOP_NETLIST   (placed netlists, before routing)
+#        OUT names the report folder, REVISION_SDC a revision's constraints, read last
 set -u
 parasitics=1
 if [ "${1:-}" = "--no-spef" ]; then
@@ -8,7 +9,7 @@ if [ "${1:-}" = "--no-spef" ]; then
   shift
 fi
 if [ $# -ne $((2 + 2 * parasitics)) ]; then
-  sed -n '2,3s/^# //p' "$0"
+  sed -n '2,4s/^# //p' "$0"
   exit 2
 fi
 
@@ -33,7 +34,7 @@ run() {
   mode=$2
   FLAT_CORNER=$corner FLAT_MODE=$mode FLAT_PARASITICS=$parasitics FLAT_LOG_DIR="$out" \
     FLAT_SLICE_NETLIST="$slice_netlist" FLAT_TOP_NETLIST="$top_netlist" \
-    FLAT_SLICE_SPEF="$slice_spef" FLAT_TOP_SPEF="$top_spef" \
+    FLAT_SLICE_SPEF="$slice_spef" FLAT_TOP_SPEF="$top_spef" FLAT_REVISION_SDC="${REVISION_SDC:-}" \
     sta -no_init -no_splash -threads 1 -exit scripts/flat/flat_timing.tcl > "$out/${corner}_$mode.log" 2>&1
   echo $? > "$out/${corner}_$mode.status"
 }
