@@ -12,7 +12,9 @@ signoff: eco
 
 # the routed engineering database is extracted in a session of its own, since
 # extraction drops the router's patches from the session's database; the
-# repair and the detailed route are sessions of their own too
+# repair and the detailed route are sessions of their own too, and the route
+# runs again in a new session while it stops at pins without access points
+# (exit code 3)
 define run_eco
 	@mkdir -p $(2)
 	@echo "$(1) production ECO at $(THREADS) threads"
@@ -21,8 +23,15 @@ define run_eco
 	  $(OPENROAD) eco/extract.tcl > $(2)/extract.log 2>&1 || { tail -20 $(2)/extract.log; exit 1; }; \
 	LEVEL=$(1) THREADS=$(THREADS) ECO_START=build/$(1)/final.odb ECO_SPEF=$(2)/start.spef ECO_OUT=$(2) $(3) \
 	  $(OPENROAD) eco/eco.tcl > $(2)/eco.log 2>&1 || { tail -20 $(2)/eco.log; exit 1; }; \
-	LEVEL=$(1) THREADS=$(THREADS) ECO_OUT=$(2) $(3) \
-	  $(OPENROAD) eco/route.tcl > $(2)/route.log 2>&1 || { tail -20 $(2)/route.log; exit 1; }; \
+	start_db=$(2)/eco_placed.odb; \
+	for attempt in 1 2 3 4 5; do \
+	  LEVEL=$(1) THREADS=$(THREADS) ECO_OUT=$(2) ECO_ROUTE_START=$$start_db ECO_RETRY_DB=$(2)/eco_retry_$$attempt.odb $(3) \
+	    $(OPENROAD) eco/route.tcl > $(2)/route_$$attempt.log 2>&1; status=$$?; \
+	  cp $(2)/route_$$attempt.log $(2)/route.log; \
+	  [ $$status -eq 3 ] || break; \
+	  start_db=$(2)/eco_retry_$$attempt.odb; \
+	done; \
+	[ $$status -eq 0 ] || { tail -20 $(2)/route.log; exit 1; }; \
 	echo "eco $$(( $$(date +%s) - start )) s at $(THREADS) threads" >> $(2)/times.txt; \
 	grep -h "^eco" $(2)/eco.log $(2)/route.log || true
 endef

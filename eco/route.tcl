@@ -5,7 +5,9 @@ if {[info exists ::env(BLOCK_VIEWS)]} {
   set block_views $::env(BLOCK_VIEWS)
 }
 
-read_db $out/eco_placed.odb
+# the repaired database, or the one that an earlier session of this
+# script wrote when the router stopped at a pin without access point
+read_db [expr {[info exists ::env(ECO_ROUTE_START)] ? $::env(ECO_ROUTE_START) : "$out/eco_placed.odb"}]
 read_timing {SS FF}
 set ::clock_tree_built 1
 read_flow_constraints
@@ -37,7 +39,7 @@ foreach vt $vt_list {
   lappend fillers FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
 }
 filler_placement $fillers
-set markers [reroute_changed $changed $reports/eco.drc.rpt $eco_route_iterations eco]
+set markers [reroute_changed $changed $reports/eco.drc.rpt $eco_route_iterations eco $::env(ECO_RETRY_DB)]
 
 # extraction drops the router's patches from the session's database, so the
 # database is written first

@@ -52,9 +52,12 @@ source flow/common/reroute.tcl
 source flow/common/detour.tcl
 
 # rounds of repair and reroute: a second round at the slice takes up what
-# the first one's detailed route left; a round at the top takes over half an
-# hour
-set closure_rounds [expr {$level eq "blt_slice" ? 2 : 1}]
+# the first one's detailed route left. The top runs none: rerouting every
+# net took its setup from +2.7 to -21.7 ps and its slew and capacitance
+# misses from 131 to 323 on the build of 951cc08, and rerouting its 2,839
+# changed nets alone, after two stops at pins without access points, stood at
+# 28,239 router markers from the 8th to the 64th iteration
+set closure_rounds [expr {$level eq "blt_slice" ? 2 : 0}]
 
 # the misses as one figure: the worse slack, then the electrical count
 proc score {} {

@@ -6,7 +6,7 @@
 # The detailed router can stop before its first iteration when a pin on an
 # untouched net has no access point left beside a moved or new cell
 # (DRT-1231). That net's wires go too, and the router runs again. Nets at
-# the router's markers after a run are routed again, up to three times.
+# a few router markers after a run are routed again, up to three times.
 
 # the nets named at a detailed route report's markers
 proc marked_nets {file} {
@@ -69,8 +69,14 @@ proc inaccessible_nets {message} {
   return [dict keys $nets]
 }
 
-# route the changed nets in detail; returns the markers that remain
-proc reroute_changed {names report iterations {label reroute}} {
+# route the changed nets in detail; returns the markers that remain. With a
+# retry database, a stop at a pin without access point ends the session:
+# the stuck nets lose their wires, the database is written there, and the
+# session exits with code 3 for the caller to run again in a new session
+# (on the top, routes made after such a stop within one session stood at
+# 28,239 markers after 64 iterations). Without one, the router runs again
+# in this session
+proc reroute_changed {names report iterations {label reroute} {retry_db ""}} {
   puts "$label: [llength $names] changed nets are routed again, [destroy_wires $names] of them still with detailed wires"
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
@@ -83,10 +89,17 @@ proc reroute_changed {names report iterations {label reroute}} {
     }
     puts "$label: [llength $stuck] nets with pins that lost their access points lose their wires too: [join [lrange $stuck 0 9] { }]"
     destroy_wires $stuck
+    if {$retry_db ne ""} {
+      write_db $retry_db
+      puts "$label: written to $retry_db for a new session"
+      exit 3
+    }
   }
+  # the nets at a few markers are routed again; thousands of markers mean
+  # a route that did not converge, and another pass would not mend it
   for {set pass 1} {$pass <= 3} {incr pass} {
     set marked [marked_nets $report]
-    if {$marked eq {}} break
+    if {$marked eq {} || [marker_count $report] > 200} break
     puts "$label: pass $pass routes the [llength $marked] nets at the router's markers again"
     destroy_wires $marked
     detailed_route -output_drc $report -droute_end_iter $iterations -verbose 1
