@@ -195,3 +195,40 @@ Not run or not met
   were not run on the production slice.
 - The marker passes of ``eco/route.tcl`` and the orientation fix of
   ``eco/eco.tcl`` were not run to the end.
+
+
+On the slice of 951cc08, with pin-edge bands and changed-net routing
+--------------------------------------------------------------------
+
+The ECO ran again on a copy of the engineering slice of 951cc08 at 4 threads
+(20.5 minutes in all, 13 minutes 50 s of them in the detailed route), with
+two changes to the scripts of the runs above. ``eco/eco.tcl`` puts a hard
+placement blockage 3.5 um deep in front of each kit macro's pin edge while
+the new cells are legalised, and takes the blockages away after; the cells
+already there stay. ``eco/route.tcl`` then routes only the nets whose pins
+changed (``flow/common/reroute.tcl``); every other wire stays as it was.
+
+::
+
+   eco_start: setup WNS 27.5 ps, TNS 0.0 ps, hold WNS -1.1 ps, TNS -1.1 ps
+   [INFO RSZ-0034] Found 267 slew violations.
+   [INFO RSZ-0039] Resized 74 instances.
+   [INFO RSZ-0038] Inserted 267 buffers in 236 nets.
+   [INFO RSZ-0032] Inserted 28 hold buffers.
+   eco: 10 bands in front of the kit macros' pin edges
+   eco: 295 cells added, 72 resized, 18 moved (largest move 0.844 um)
+   eco: 737 nets changed
+   eco: 737 changed nets are routed again, 0 of them still with detailed wires
+   eco: 0 router violations
+   eco_final: setup WNS 28.3 ps, TNS 0.0 ps, hold WNS 2.1 ps, TNS 0.0 ps
+
+The route converged with no marker, and routing changed on the 737 touched
+nets alone. Data pins over 90 ps at SS fell from 501 to 24, the worst
+``wire14933/A`` at 297.5 ps, whose route detours round a state macro
+column (``runs/closure_reroute.rst``); the ECO now inserts buffers along such
+routes before its repair, which has not run in an ECO yet. The slice's
+abstract written from the production database equals the engineering one
+byte for byte, and its timing view at SS reads a clock insertion of 209.8 to
+295.3 ps (209.6 to 297.1 in the engineering view). The sign-off command has
+not been run on this copy; the production revision that the flow of ceef46b
+builds is signed off in the record of that run.
