@@ -191,3 +191,63 @@ which do not hold the routed trunk's delay. The clock slew at TT is worse: the
 over long branches (96.8 ps at ``smp_open[6]``). Hold repair at global
 route put up to two ``HB4xp67`` delay cells on ``sti_data`` inputs, which
 costs the flat run 24.6 ps of setup at SS.
+
+Balance on routed estimates (tried, not kept)
+---------------------------------------------
+
+The top's groups were balanced a second time at the global route stage, on
+the routed estimates, in a session of its own ahead of the stage (a script
+that global-routed the tree, padded each branch as the clock tree stage
+does, legalised the pads and wrote the database; pads made in the database
+within the stage's session had stopped the next repair with EST-0104). Three
+variants ran, each read with the flow's ``clock_report`` (slices counted at
+pin plus the view's insertion at SS) and the routed layout timed from the
+flow's own extraction with SS and FF loaded in one session, as the closure
+stage reads it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - clocks at global route, after the balance
+     - global route, setup / hold
+     - routed, setup / hold, slew misses
+   * - the build of 951cc08: balance at the clock tree stage only, hold
+       repair on placement estimates first
+     - slice pins 394.9 to 404.5 ps, slices' registers 605.6 to 701.2 ps,
+       top registers 635.6 to 689.8 ps (clock tree stage)
+     - -6.7 / +8.3 ps
+     - +2.7 / +5.6 ps, 131
+   * - A: second balance toward the latest group, no hold repair before
+       the global route (trial from the detail stage of 951cc08 with the
+       ``smp_open`` buffers, 4 threads)
+     - 38 pads toward 686.2 ps; slice pins 410.0 to 440.1 ps, slices'
+       registers 620.7 to 736.8 ps, top registers 655.2 to 712.3 ps
+     - -0.7 / -8.9 ps; the hold repair on routed estimates resized 981
+       cells and inserted no buffer
+     - not routed
+   * - B: second balance toward the latest slice, no hold repair before the
+       global route (the clean build of ceef46b, 8 threads)
+     - 12 pads toward 591.0 ps; slice pins 326.2 to 337.9 ps, slices'
+       registers 536.0 to 633.3 ps, top registers 567.0 to 662.5 ps
+     - +3.8 / -7.2 ps, one hold buffer
+     - -2.0 / -21.5 ps; sign-off: setup -5.3 ps, hold -21.5 ps at FF, port
+       skew 77.4 ps at SS, 201 slew pins
+   * - C: as A, with the hold repair on placement estimates kept ahead of
+       the global route (trial, 6 threads)
+     - as A; 851 hold buffers before the global route
+     - -7.7 / +6.3 ps
+     - -22.1 / -16.2 ps, 133; slice pins 363.9 to 413.7 ps routed
+
+None is better than the build of 951cc08 once routed. The routed clocks do
+not keep the routed estimates' balance: in C the slice pins spread 50 ps
+routed against 30 ps at global route, and the hold that repair left at global
+route fell by 20 ps and more. Variant B also shows that the target matters
+for the port skew: padded toward the latest slice, the register slices'
+output registers (``g_port[6].u_sto.out_data[128]`` at 613.5 ps against a mean
+of 536.1 ps) stayed late, and the command's port skew failed. The flow keeps
+the balance at the clock tree stage toward the latest group, and the hold
+repair on placement estimates ahead of the global route. A balance on the
+routed, extracted top, with pads on the clock nets routed again alone, is
+the next attempt at the skew across the hierarchy, whose best figure stays
+123.4 ps at SS (the build of 951cc08).

@@ -1,17 +1,5 @@
 source flow/common/setup.tcl
-# a level that balances its own clock tree does so again on the routed
-# estimates first, in a session of its own (flow/LEVEL/groute_balance.tcl),
-# and repairs hold only after that: the top's hold repair on placement
-# estimates inserted 2,636 buffers against registers whose routed clocks came
-# out up to 90 ps earlier than estimated, and put two HB4xp67 delay cells
-# (306 ps at SS) on port inputs that flat timing then missed setup through
-set own_balance [file exists flow/$level/groute_balance.tcl]
-if {$own_balance} {
-  exec openroad -exit -no_init -threads $::env(THREADS) flow/$level/groute_balance.tcl >@ stdout 2>@ stderr
-  load_stage cts_balanced {SS FF}
-} else {
-  load_stage cts {SS FF}
-}
+load_stage cts {SS FF}
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
@@ -30,13 +18,11 @@ proc repair_hold {} {
   set_dont_use $delay_cells
 }
 estimate_parasitics -placement
-if {!$own_balance} {
-  repair_hold
-  detailed_placement
-  check_placement -verbose
-  timing_summary hold
-  global_connect
-}
+repair_hold
+detailed_placement
+check_placement -verbose
+timing_summary hold
+global_connect
 
 # a few gcells over by one track are left to the detailed router, which
 # detours around them; the count is logged for the runs table
@@ -54,13 +40,6 @@ set overflow [overflow_count $reports/groute.congestion.rpt]
 puts "groute: $overflow gcells with overflow"
 estimate_parasitics -global_routing
 timing_summary groute_first
-
-if {$own_balance} {
-  source flow/$level/trunk.tcl
-  source flow/$level/balance.tcl
-  clock_report $reports/groute.clocks.rpt
-  report_clock_skew > $reports/groute.skew.rpt
-}
 
 # repair again on the routed estimates, where the clock wires lie on their
 # real layers: the placement estimate puts them on M5, and the routed slice's

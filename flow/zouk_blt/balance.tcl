@@ -1,8 +1,8 @@
 # The top's clock balance: each group of registers below a clock gate, a
 # free-register buffer or a slice's pin is delayed by whole buffers to the
-# latest slice. The clock tree stage balances on placement estimates, and
-# the global route stage again on the routed estimates, before any hold
-# repair (groute_balance.tcl). Sourced after trunk.tcl.
+# latest group, at the clock tree stage on placement estimates. Sourced
+# after trunk.tcl by clock.tcl. A second balance at the global route stage,
+# on the routed estimates, was tried and left out (runs/zouk_blt_clock.rst)
 set pad_master [[ord::get_db] findMaster [cell_name BUFx4]]
 
 # pads already in the tree keep their names
@@ -71,7 +71,7 @@ proc slice_insertion {} {
 
 # the tree is walked from its root: each branch is delayed by whole buffers,
 # at its input, by the least that every group below it lacks against the
-# latest slice, so that the padding is shared where it can be. A group is a
+# latest group, so that the padding is shared where it can be. A group is a
 # clock gate or free-register buffer with its registers, or a slice with its
 # registers at its pin plus the view's mean insertion
 proc clock_children {term} {
@@ -130,9 +130,8 @@ proc pad_branch {term latest step} {
   }
 }
 
-# a pad buffer adds about 25 ps at SS; on placement estimates a second pass
-# takes up what the first one's estimate missed. On the routed estimates the
-# pads are legalised and routed once, so that stage takes one pass
+# a pad buffer adds about 25 ps at SS; a second pass takes up what the first
+# one's estimate missed
 proc balance_clocks {{parasitics placement} {passes {coarse fine}}} {
   global block slice_offset group_arrival group_members pad_count
   lassign [slice_insertion] minimum maximum
@@ -142,18 +141,11 @@ proc balance_clocks {{parasitics placement} {passes {coarse fine}}} {
     set group_arrival {}
     set group_members {}
     index_groups $root
-    # the target is the latest slice: a slice's registers spread about
-    # 90 ps about its mean, so a slice padded toward a later group of the
-    # top's (686.2 against 663 to 672 ps at global route) moved its latest
-    # registers out by as much, and the spread across the hierarchy grew
-    # from 95 to 116 ps; the top's groups lie well inside a slice's spread
-    set slice_arrivals {}
-    dict for {group arrival} $group_arrival {
-      if {[[[$group getInst] getMaster] isBlock]} {
-        lappend slice_arrivals $arrival
-      }
-    }
-    set latest [tcl::mathfunc::max {*}$slice_arrivals]
+    # the target is the latest group. Padded toward the latest slice
+    # instead (ceef46b), the register slices' output registers stayed as
+    # late as their gates' trees make them, and the port skew at SS rose from
+    # 40.2 to 77.4 ps against 55.6
+    set latest [tcl::mathfunc::max {*}[dict values $group_arrival]]
     set before $pad_count
     pad_branch $root $latest 25.0
     if {$parasitics ne "none"} {
