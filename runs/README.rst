@@ -335,6 +335,58 @@ derate.
      -
      -
      - Early tile end and second flush
+   * - blt_slice
+     - closure by changed nets, two rounds (build of 951cc08, 4 threads)
+     - +27.8
+     - 0
+     - +9.2
+     - 0
+     - 0
+     -
+     - Closure by changed nets, detour buffers and the top's balance on
+       routed estimates
+   * - zouk_blt
+     - closure round by changed nets (build of 951cc08, 4 threads), stopped
+       at 28,239 router markers
+     -
+     -
+     -
+     - 0
+     - 28,239
+     -
+     - Closure by changed nets, detour buffers and the top's balance on
+       routed estimates
+   * - blt_slice
+     - clean build of ceef46b, detour buffers in the first closure round;
+       signoff run, SIGNOFF PASS
+     - +26.5
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 11,206
+     - Sign-off of the routed top (Clean build of ceef46b)
+   * - zouk_blt
+     - clean build of ceef46b, second clock balance toward the latest slice,
+       no closure round; signoff run
+     - -5.3
+     -
+     - -21.5
+     - 0
+     - 0
+     -
+     - The top's clock tree (Balance on routed estimates); Sign-off of the
+       routed top
+   * - zouk_blt
+     - trial: second clock balance toward the latest group, hold repair
+       ahead of the global route; routed, extracted
+     - -22.1
+     -
+     - -16.2
+     - 0
+     -
+     -
+     - The top's clock tree (Balance on routed estimates)
 
 The slice figures come from the RTL as synthesised at each run, which still
 changed between runs (38,672 cells in the first, 31,578 in the last). The

@@ -4,8 +4,9 @@ Closure by changed nets, detour buffers and the top's balance on routed estimate
 The experiments of this record ran on copies of the build of 951cc08 (the
 layouts that ``runs/zouk_blt_signoff.rst`` signs off), each in a worktree of
 its own at 3 or 4 threads. Their results decided the flow of 1e7a9a3 and
-ceef46b; the figures of the layouts that flow builds are in the sign-off
-record of that run.
+ceef46b, whose clean build is in the sign-off record (Clean build of
+ceef46b); the top's second clock balance of that flow was dropped again at
+21253ef (``runs/zouk_blt_clock.rst``).
 
 Slice closure: only the changed nets are routed again
 -----------------------------------------------------

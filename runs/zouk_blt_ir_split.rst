@@ -137,3 +137,22 @@ by part of what the top's share falls. Inside the slice the command also puts ea
 macro's current on the middle of the macro's pin shapes, and the sinks
 inherit that spread. The macro power rests on typical-only views, so every
 figure here is an estimate. No grid change was tried.
+
+Denser, narrower M6 straps (tried, not kept)
+--------------------------------------------
+
+The top of ceef46b crossed the slices' pins with M6 straps of 0.16 um every
+2.7 um (the layer's widths go 0.032, 0.16 and 0.288 um), so that a pin's last
+stretch past a strap would halve at about the same metal on M6. The check,
+run on that top with its sign-off run's reports:
+
+::
+
+   FAIL ir_split: blt_slice 0.621%, zouk_blt 1.561% at the slices' pins (u_slice_4 on VDD at (384.56, 318.29)) and 0.381% at its own cells (clkbuf_1_0__f_clock_gate_45 on VDD) (each at most 1.5%), sum 2.182% (at most 3.0%); the command reads 3.415% with each slice on one node
+
+The top's share rose from 1.530% to 1.561%, and the worst point moved from a
+south-row slice to the north end of a north-row slice's pin: the narrower
+straps carry the same current through twice the resistance per strap and
+fewer cuts at each crossing, which outweighs the shorter pin stretches. The
+flow went back to 0.288 um every 5.4 um. Straps near each slice's north and
+south edges, at the pitch that stays, are the next attempt.

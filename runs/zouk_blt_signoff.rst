@@ -227,3 +227,61 @@ of the earlier build, whose global placement is byte-identical.
      - slice and top pass
    * - scan shift
      - slice (4 chains) and top (34 chains) pass
+
+Clean build of ceef46b
+----------------------
+
+``make -j2 signoff`` ran at 8 threads in a fresh clone of ceef46b with an
+empty build folder, from 17:58. It built the slice (35 minutes of stages),
+its views and its production ECO (12 minutes), and the top (80 minutes, 38
+of them in the global route stage and 32 in the detailed route). The top's
+production ECO was stopped in its route after about 95 minutes
+(``runs/zouk_blt_eco.rst``), so ``make signoff`` did not reach
+``scripts/signoff.sh``. The build's stage logs are in the clone's
+``build/LEVEL/``.
+
+The sign-off command then ran with ``--record`` on the slice, the production
+slice and the top of that build, in the clone at 1dd5eea: two commits made
+during the build (009df4b, 1dd5eea) changed only ``signoff/pending`` and
+records, no stage input. The project's own checks ran one by one as
+``scripts/signoff.sh`` runs them; those that read the command's netlists and
+parasitics read the outputs of runs of the command without ``--record``, made
+on the same layouts into folders of their own while the build went on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``signoff run``, slice
+     - SIGNOFF PASS, 28 checks pass: setup +26.5 ps at SS, hold +6.7 ps at
+       FF, no slew, capacitance or fanout miss, 0 DRC and 0 router
+       violations, LVS, IR drop 0.62%, 76.2 mW
+   * - SLVT share
+     - slice 10.1%, top 5.4%, pass
+   * - hold-buffer area
+     - slice 5.18% (3,003), top 6.34% (3,763), pass
+   * - slice utilisation and outline
+     - 52.0% placed (55.2% routed), 145.044 x 145.260 um, pass
+   * - top aspect and channels
+     - 1.935, 11.772 to 11.988 um, pass
+   * - clock pins over 90 ps at SS
+     - slice 1 (96.6 ps at ``clkbuf_leaf_21_sample_clk/A``), top 4 (113.5 ps
+       at ``clock_pad_48/A``), fail
+   * - flat timing
+     - fail: hold -36.9 ps at SS and -38.2 ps at FF in both modes; setup
+       +5.4 ps at SS func
+   * - sample-clock skew across the hierarchy
+     - 145.8 ps at SS, 104.5 ps at FF, fail
+   * - four-state simulation
+     - slice and top pass
+   * - scan shift
+     - slice (4 chains) and top (34 chains) pass
+
+The slice signs off for the first time: the closure's first round took the
+two buffers along the detoured net and routed its 461 changed nets with no
+router marker (``runs/closure_reroute.rst``). The top of this commit is worse
+than the top of 951cc08 on hold, port skew and slew, because of its second
+clock balance on routed estimates (``runs/zouk_blt_clock.rst``, variant B),
+and the flow went back to the balance at the clock tree stage at 21253ef,
+which has not been built.

@@ -9,7 +9,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
-add_pdn_stripe -grid core -layer M6 -width $cross_strap_width -spacing 0.096 -pitch $cross_strap_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $cross_strap_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch $stripe_pitch -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

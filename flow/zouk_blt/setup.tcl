@@ -27,14 +27,12 @@ set slice_halo 1.08
 # only in the channels (68 mV of drop on VSS)
 set grid_halo 0.54
 set stripe_pitch 10.8
-# the M6 straps cross the slices' M5 supply pins four times as often as the
-# M7 straps run: at 10.8 um a state macro's current ran up to 6.8 um along a
+# the M6 straps cross the slices' M5 supply pins twice as often as the M7
+# straps run: at 10.8 um a state macro's current ran up to 6.8 um along a
 # 0.12 um pin to the nearest strap, 5.9% of drop at the slices' pins, and at
-# 5.4 um 1.53%, worst where a pin runs past its last strap. The narrower
-# straps (the layer's widths go 0.032, 0.16, 0.288) keep M6's share of metal
-# near what it was, 15% against 12%
-set cross_strap_pitch 2.7
-set cross_strap_width 0.16
+# 5.4 um 1.530%. Straps of 0.16 um every 2.7 um read 1.561% (ceef46b), the
+# worst point moving to the north end of a north-row slice's pin
+set cross_strap_pitch 5.4
 
 # routing
 set min_layer M2
