@@ -257,6 +257,15 @@ on the same layouts into folders of their own while the build went on.
      - SIGNOFF PASS, 28 checks pass: setup +26.5 ps at SS, hold +6.7 ps at
        FF, no slew, capacitance or fanout miss, 0 DRC and 0 router
        violations, LVS, IR drop 0.62%, 76.2 mW
+   * - ``signoff run``, production slice
+     - SIGNOFF OPEN, 28 checks pass; electrical open (21 data pins over
+       90 ps at SS, worst 104.4 ps); setup +26.9 ps, hold +2.1 ps at FF;
+       frozen items pass
+   * - ``signoff run``, top
+     - SIGNOFF OPEN, 25 checks pass (DRC, LVS, levels among them); open:
+       slack (setup -5.3 ps at SS, hold -21.5 ps at FF), clocks (port skew
+       77.4 ps at SS), electrical (201 pins at SS) and IR (``tool:`` row,
+       3.32% and 3.42%)
    * - SLVT share
      - slice 10.1%, top 5.4%, pass
    * - hold-buffer area
@@ -268,6 +277,9 @@ on the same layouts into folders of their own while the build went on.
    * - clock pins over 90 ps at SS
      - slice 1 (96.6 ps at ``clkbuf_leaf_21_sample_clk/A``), top 4 (113.5 ps
        at ``clock_pad_48/A``), fail
+   * - IR split
+     - slice 0.621%, top 1.561% at the slices' pins, 2.182% in all; fails on
+       the top's 1.5%
    * - flat timing
      - fail: hold -36.9 ps at SS and -38.2 ps at FF in both modes; setup
        +5.4 ps at SS func
