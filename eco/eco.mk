@@ -14,36 +14,47 @@ signoff: eco
 # extraction drops the router's patches from the session's database; the
 # repair and the detailed route are sessions of their own too, and the route
 # runs again in a new session while it stops at pins without access points
-# (exit code 3)
+# (exit code 3). Each round starts from the one before it on that round's
+# own extraction, in a folder of its own; the last round's layout is the
+# revision's. A second round repairs the pins that the first round's routes
+# loaded anew: the slice of ceef46b had 21 pins over 90 ps at SS after one
+# round, 20 of them on data nets that the round had routed again
+# $(1) level, $(2) folder, $(3) settings, $(4) rounds
 define run_eco
 	@mkdir -p $(2)
-	@echo "$(1) production ECO at $(THREADS) threads"
-	@start=$$(date +%s); \
-	LEVEL=$(1) THREADS=$(THREADS) DATABASE=build/$(1)/final.odb SPEF=$(2)/start.spef \
-	  $(OPENROAD) eco/extract.tcl > $(2)/extract.log 2>&1 || { tail -20 $(2)/extract.log; exit 1; }; \
-	LEVEL=$(1) THREADS=$(THREADS) ECO_START=build/$(1)/final.odb ECO_SPEF=$(2)/start.spef ECO_OUT=$(2) $(3) \
-	  $(OPENROAD) eco/eco.tcl > $(2)/eco.log 2>&1 || { tail -20 $(2)/eco.log; exit 1; }; \
-	start_db=$(2)/eco_placed.odb; \
-	for attempt in 1 2 3 4 5; do \
-	  LEVEL=$(1) THREADS=$(THREADS) ECO_OUT=$(2) ECO_ROUTE_START=$$start_db ECO_RETRY_DB=$(2)/eco_retry_$$attempt.odb $(3) \
-	    $(OPENROAD) eco/route.tcl > $(2)/route_$$attempt.log 2>&1; status=$$?; \
-	  cp $(2)/route_$$attempt.log $(2)/route.log; \
-	  [ $$status -eq 3 ] || break; \
-	  start_db=$(2)/eco_retry_$$attempt.odb; \
+	@echo "$(1) production ECO at $(THREADS) threads, $(4) rounds"
+	@start=$$(date +%s); start_db=build/$(1)/final.odb; origin=; \
+	for round in $$(seq 1 $(4)); do \
+	  dir=$(2)/round$$round; mkdir -p $$dir; \
+	  LEVEL=$(1) THREADS=$(THREADS) DATABASE=$$start_db SPEF=$$dir/start.spef \
+	    $(OPENROAD) eco/extract.tcl > $$dir/extract.log 2>&1 || { tail -20 $$dir/extract.log; exit 1; }; \
+	  LEVEL=$(1) THREADS=$(THREADS) ECO_START=$$start_db ECO_SPEF=$$dir/start.spef ECO_OUT=$$dir ECO_ORIGIN_CELLS=$$origin $(3) \
+	    $(OPENROAD) eco/eco.tcl > $$dir/eco.log 2>&1 || { tail -20 $$dir/eco.log; exit 1; }; \
+	  route_db=$$dir/eco_placed.odb; \
+	  for attempt in 1 2 3 4 5; do \
+	    LEVEL=$(1) THREADS=$(THREADS) ECO_OUT=$$dir ECO_ROUTE_START=$$route_db ECO_RETRY_DB=$$dir/eco_retry_$$attempt.odb $(3) \
+	      $(OPENROAD) eco/route.tcl > $$dir/route_$$attempt.log 2>&1; status=$$?; \
+	    cp $$dir/route_$$attempt.log $$dir/route.log; \
+	    [ $$status -eq 3 ] || break; \
+	    route_db=$$dir/eco_retry_$$attempt.odb; \
+	  done; \
+	  [ $$status -eq 0 ] || { tail -20 $$dir/route.log; exit 1; }; \
+	  echo "round $$round: $$(grep -h '^eco: [0-9]* cells added' $$dir/eco.log)"; \
+	  grep -h "^eco_start\|^eco_final\|router violations" $$dir/eco.log $$dir/route.log || true; \
+	  start_db=$$dir/final.odb; origin=$(2)/round1/start_cells.txt; \
 	done; \
-	[ $$status -eq 0 ] || { tail -20 $(2)/route.log; exit 1; }; \
-	echo "eco $$(( $$(date +%s) - start )) s at $(THREADS) threads" >> $(2)/times.txt; \
-	grep -h "^eco" $(2)/eco.log $(2)/route.log || true
+	for file in final.odb final.def final.v final.spef; do cp $$dir/$$file $(2)/$$file; done; \
+	echo "eco $$(( $$(date +%s) - start )) s at $(THREADS) threads, $(4) rounds" >> $(2)/times.txt
 endef
 
 $(eco_slice)/final.odb: build/blt_slice/final.odb $(call eco_inputs,blt_slice)
-	$(call run_eco,blt_slice,$(eco_slice))
+	$(call run_eco,blt_slice,$(eco_slice),,2)
 
 # the top's database holds the engineering slice's abstract, so the
 # production slice must keep that abstract exactly
 $(eco_top)/final.odb: build/zouk_blt/final.odb $(eco_slice_views) $(call eco_inputs,zouk_blt)
 	@cmp build/blt_slice/blt_slice.lef $(eco_slice)/blt_slice.lef
-	$(call run_eco,zouk_blt,$(eco_top),BLOCK_VIEWS=$(eco_slice)/blt_slice)
+	$(call run_eco,zouk_blt,$(eco_top),BLOCK_VIEWS=$(eco_slice)/blt_slice,1)
 
 $(eco_slice)/final.gds: $(eco_slice)/final.odb eco/gds.sh
 	eco/gds.sh blt_slice $(eco_slice) > $(eco_slice)/gds.log 2>&1 || { tail -20 $(eco_slice)/gds.log; exit 1; }

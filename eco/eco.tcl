@@ -46,6 +46,23 @@ proc cell_places {} {
 }
 set start_nets [net_pins]
 set start_cells [cell_places]
+set channel [open $out/start_cells.txt w]
+dict for {name place} $start_cells {
+  puts $channel [list $name {*}$place]
+}
+close $channel
+
+# a later round reads the cells' places before the first round: a cell that
+# an earlier round moved is not resized again, so that no cell moves twice
+set origin_cells {}
+if {[info exists ::env(ECO_ORIGIN_CELLS)] && $::env(ECO_ORIGIN_CELLS) ne ""} {
+  set channel [open $::env(ECO_ORIGIN_CELLS)]
+  foreach line [split [string trim [read $channel]] \n] {
+    dict set origin_cells [lindex $line 0] [lrange $line 1 end]
+  }
+  close $channel
+  puts "eco: [dict size $origin_cells] cells' places before the first round"
+}
 
 # the cells that drive the clock tree stay as they are; the repair leaves
 # clock nets alone, so a change here is undone and reported
@@ -84,6 +101,124 @@ if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -s
   puts "eco: hold repair stopped: $message"
 }
 set_dont_use $delay_cells
+
+# repair_design judges a net by its own estimate of the route, and leaves
+# alone a net whose extracted route reads slower: on the slice of ceef46b a
+# second round found 20 pins over the limit and left 14 of them as they
+# were (place9404/A at 104.4 ps). Such a net's driver takes the next
+# stronger size of its cell, timed on the extracted wire that it keeps,
+# until its pins meet the limit. Sequential cells and the clock tree's
+# cells keep their sizes
+proc drive_strength {master} {
+  if {![regexp {^(.+)x(\d+|p\d+|\d+p\d+)(f?)_(ASAP7_75t_[A-Z]+)$} $master match base drive fast suffix]} {
+    return {}
+  }
+  set value [string map {p .} $drive]
+  if {[string index $value 0] eq "."} {
+    set value 0$value
+  }
+  return [list $base $suffix $value]
+}
+proc stronger_master {master} {
+  global dont_use_cells
+  set own [drive_strength $master]
+  if {$own eq {}} {
+    return {}
+  }
+  lassign $own base suffix value
+  set pins [lsort [lmap term [[[ord::get_db] findMaster $master] getMTerms] {$term getName}]]
+  set best {}
+  set best_value {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      set other [drive_strength $name]
+      if {$other eq {} || [lindex $other 0] ne $base || [lindex $other 1] ne $suffix} continue
+      if {[lindex $other 2] <= $value} continue
+      set barred 0
+      foreach pattern $dont_use_cells {
+        if {[string match $pattern $name]} {
+          set barred 1
+        }
+      }
+      if {$barred} continue
+      if {[lsort [lmap term [$candidate getMTerms] {$term getName}]] ne $pins} continue
+      if {$best eq {} || [lindex $other 2] < $best_value} {
+        set best $name
+        set best_value [lindex $other 2]
+      }
+    }
+  }
+  # the largest size of its cell takes a faster threshold voltage instead
+  if {$best eq {}} {
+    set faster [dict get {ASAP7_75t_R ASAP7_75t_L ASAP7_75t_L ASAP7_75t_SL ASAP7_75t_SL {}} $suffix]
+    set name [string map [list _$suffix _$faster] $master]
+    if {$faster ne {} && [[ord::get_db] findMaster $name] ne "NULL"} {
+      set best $name
+    }
+  }
+  return $best
+}
+proc slew_violators {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set text [utl::teeStringEnd]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line match pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+proc upsize_slow_drivers {tree_cells} {
+  set block [ord::get_db_block]
+  set resized 0
+  for {set round 1} {$round <= 4} {incr round} {
+    set drivers {}
+    foreach pin [slew_violators] {
+      set split [string last / $pin]
+      set inst_name [string range $pin 0 [expr {$split - 1}]]
+      set term_name [string range $pin [expr {$split + 1}] end]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+      }
+      if {$inst eq "NULL"} {
+        puts "eco: no instance for $pin"
+        continue
+      }
+      set term [$inst findITerm $term_name]
+      if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
+      if {[$term isOutputSignal]} {
+        set driver $inst
+      } else {
+        set driver ""
+        foreach other [[$term getNet] getITerms] {
+          if {[$other isOutputSignal]} {
+            set driver [$other getInst]
+          }
+        }
+      }
+      if {$driver eq "" || [dict exists $tree_cells [$driver getName]]} continue
+      if {[[$driver getMaster] isSequential] || [[$driver getMaster] isBlock]} continue
+      dict set drivers [$driver getName] $driver
+    }
+    set count 0
+    dict for {name driver} $drivers {
+      set stronger [stronger_master [[$driver getMaster] getName]]
+      if {$stronger eq {}} continue
+      $driver swapMaster [[ord::get_db] findMaster $stronger]
+      incr count
+    }
+    puts "eco: round $round of the drivers' sizes: $count drivers stronger"
+    incr resized $count
+    if {$count == 0} break
+  }
+  return $resized
+}
+upsize_slow_drivers $tree_cells
+
 set block [ord::get_db_block]
 dict for {name master} $tree_cells {
   set inst [$block findInst $name]
@@ -132,6 +267,16 @@ foreach inst [$block getInsts] {
     dict set new_cells $name 1
   } elseif {[lindex [dict get $start_cells $name] 0] ne [[$inst getMaster] getName]} {
     dict set resized_cells $name 1
+  }
+}
+dict for {name _} $resized_cells {
+  if {![dict exists $origin_cells $name]} continue
+  lassign [dict get $origin_cells $name] master x y
+  lassign [dict get $start_cells $name] start_master start_x start_y
+  if {$x != $start_x || $y != $start_y} {
+    puts "eco: $name moved in an earlier round and is $start_master again"
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster $start_master]
+    dict unset resized_cells $name
   }
 }
 # the kit macros' pin edges: new cells stay out of a band in front of them

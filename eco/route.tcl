@@ -39,7 +39,11 @@ foreach vt $vt_list {
   lappend fillers FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
 }
 filler_placement $fillers
-set markers [reroute_changed $changed $reports/eco.drc.rpt $eco_route_iterations eco $::env(ECO_RETRY_DB)]
+# the top's route is kept as the changed nets' route leaves it: passes over
+# the nets at its markers took them from 35 to 74 (951cc08) and from 65 to
+# 126 (ceef46b) and ran past an hour (runs/zouk_blt_eco.rst)
+set marker_passes [expr {$level eq "zouk_blt" ? 0 : 3}]
+set markers [reroute_changed $changed $reports/eco.drc.rpt $eco_route_iterations eco $::env(ECO_RETRY_DB) $marker_passes]
 
 # extraction drops the router's patches from the session's database, so the
 # database is written first

@@ -6,7 +6,8 @@
 # The detailed router can stop before its first iteration when a pin on an
 # untouched net has no access point left beside a moved or new cell
 # (DRT-1231). That net's wires go too, and the router runs again. Nets at
-# a few router markers after a run are routed again, up to three times.
+# a few router markers after a run are routed again, up to three times
+# unless the caller asks for fewer.
 
 # the nets named at a detailed route report's markers
 proc marked_nets {file} {
@@ -76,7 +77,7 @@ proc inaccessible_nets {message} {
 # (on the top, routes made after such a stop within one session stood at
 # 28,239 markers after 64 iterations). Without one, the router runs again
 # in this session
-proc reroute_changed {names report iterations {label reroute} {retry_db ""}} {
+proc reroute_changed {names report iterations {label reroute} {retry_db ""} {passes 3}} {
   puts "$label: [llength $names] changed nets are routed again, [destroy_wires $names] of them still with detailed wires"
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
@@ -97,7 +98,7 @@ proc reroute_changed {names report iterations {label reroute} {retry_db ""}} {
   }
   # the nets at a few markers are routed again; thousands of markers mean
   # a route that did not converge, and another pass would not mend it
-  for {set pass 1} {$pass <= 3} {incr pass} {
+  for {set pass 1} {$pass <= $passes} {incr pass} {
     set marked [marked_nets $report]
     if {$marked eq {} || [marker_count $report] > 200} break
     puts "$label: pass $pass routes the [llength $marked] nets at the router's markers again"
