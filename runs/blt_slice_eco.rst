@@ -232,3 +232,69 @@ byte for byte, and its timing view at SS reads a clock insertion of 209.8 to
 295.3 ps (209.6 to 297.1 in the engineering view). The sign-off command has
 not been run on this copy; the production revision that the flow of ceef46b
 builds is signed off in the record of that run.
+
+
+A second round, and drivers sized on their extracted wires (trial on ceef46b)
+-----------------------------------------------------------------------------
+
+The production slice of ceef46b kept 21 pins over 90 ps at SS after the one
+round (its sign-off record, ``runs/zouk_blt_signoff.rst``). The ECO's own
+report of the routed result, ``reports/eco_final.electrical.rpt``, lists the
+same 21, so they came from the round's own routes and not from a difference
+between extractions:
+
+::
+
+   place9404/A                            90.00  104.41  -14.41 (VIOLATED)
+   g_channel[0].u_noise_tracker.s2_variance[1]$_DFF_P_/D   90.00  102.89  -12.89 (VIOLATED)
+   clkbuf_leaf_21_sample_clk/A            90.00   96.55   -6.55 (VIOLATED)
+   _47472_/Y                              90.00   96.32   -6.32 (VIOLATED)
+   ...
+   _35387_/B2                             90.00   90.26   -0.26 (VIOLATED)
+
+A second round of ``eco/eco.tcl`` and ``eco/route.tcl`` from that database,
+on its own extraction and with the same 5% slew margin, at 8 threads:
+
+::
+
+   [INFO RSZ-0034] Found 20 slew violations.
+   [INFO RSZ-0038] Inserted 10 buffers in 20 nets.
+   eco: 10 cells added, 0 resized, 0 moved (largest move 0.000 um)
+   eco: 18 changed nets are routed again, 0 of them still with detailed wires
+   eco_final: setup WNS 27.4 ps, TNS 0.0 ps, hold WNS 4.4 ps, TNS 0.0 ps
+
+Fifteen pins stayed over, 14 of them with the very slews they had
+(``place9404/A`` 104.41 ps again): the repair judges a net by its own estimate
+of the route, which read those nets under the limit, and left them alone.
+Their routes are kept, so their drivers are what can change. The ECO now
+gives the driver of each pin still over the limit on the extracted wires the
+next stronger size of its cell (a faster threshold voltage at the largest
+size), and times it again on the same wire, up to four times; sequential
+cells and the clock tree's cells keep their sizes. The same second round with
+that step:
+
+::
+
+   eco: round 1 of the drivers' sizes: 7 drivers stronger
+   eco: round 2 of the drivers' sizes: 1 drivers stronger
+   eco: round 3 of the drivers' sizes: 1 drivers stronger
+   eco: round 4 of the drivers' sizes: 1 drivers stronger
+   eco: 10 cells added, 7 resized, 5 moved (largest move 0.905 um)
+   eco: 38 changed nets are routed again, 0 of them still with detailed wires
+   eco: 0 router violations
+   eco_final: setup WNS 27.3 ps, TNS 0.0 ps, hold WNS 4.3 ps, TNS 0.0 ps
+
+   clkbuf_leaf_21_sample_clk/A            90.00   96.56   -6.56 (VIOLATED)
+   hold12888/A                            90.00   92.34   -2.34 (VIOLATED)
+
+Two pins are left. ``clkbuf_leaf_21_sample_clk/A`` is on the frozen clock
+tree: its net ``clknet_1_0__leaf_sample_clk`` runs 60 um from a BUFx12f to
+it past a CKINVDCx20 dummy load of the tree builder, and read 58.2 ps on the
+clock tree stage's estimate. ``hold12888/A`` hangs on a scan flop's ``QN``
+(``u_swapper.in_beat[64]``, SDFHx3), whose size the ECO does not change. The
+round took 8 minutes 10 s of routing. ``eco/eco.mk`` now runs two rounds on
+the slice, each in a folder of its own (``build/blt_slice_prod/roundN``), a
+cell that an earlier round moved is not resized again, and the top runs one.
+A cell's move is still at most 1 um on each axis against the engineering
+layout. The sign-off command has not been run on this trial; the production
+slice of the release build is signed off in its record.

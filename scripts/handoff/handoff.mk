@@ -11,7 +11,8 @@ revision_blocks = $(if $(filter zouk_blt,$(2)),$(foreach c,$(CORNERS),build/hand
 
 handoff_kinds = .odb .gds .v .lef $(foreach c,$(CORNERS),_$(c).lib _$(c).spef) $(foreach m,$(MODES),_$(m).sdc)
 handoff_files = $(foreach k,$(handoff_kinds),build/handoff/$(1)/$(2)/$(2)$(k)) \
-  $(if $(filter zouk_blt,$(2)),build/handoff/$(1)/$(2)/pin_order.csv)
+  $(if $(filter zouk_blt,$(2)),build/handoff/$(1)/$(2)/pin_order.csv \
+    $(foreach c,$(CORNERS),build/handoff/$(1)/$(2)/$(2)_latency_$(c).rpt))
 
 .PHONY: handoff $(addprefix handoff-,$(REVISIONS))
 
@@ -54,6 +55,12 @@ build/handoff/$(1)/$(2)/$(2)_%.sdc: $(call revision_build,$(1),$(2))/final.odb s
   flow/$(2)/setup.tcl $(call sdc,$(2)) $(call revision_sdc,$(1),$(2)) $(foreach c,$(CORNERS),build/handoff/$(1)/$(2)/$(2)_$(c).spef) \
   $(call revision_blocks,$(1),$(2))
 	$$(call handoff_session,$(2),$(2)_constraints_$$*,DATABASE=$$< MODE=$$* $(call revision_env,$(1),$(2)),scripts/handoff/constraints.tcl,$$@)
+
+# the clock insertion inside the top at each corner, for the integration
+# notes, on the files above
+build/handoff/$(1)/$(2)/$(2)_latency_%.rpt: build/handoff/$(1)/$(2)/$(2)_%.lib scripts/handoff/latency.tcl $(common) \
+  flow/$(2)/setup.tcl $(call sdc,$(2)) $(call revision_sdc,$(1),$(2)) $(call revision_blocks,$(1),$(2))
+	$$(call handoff_session,$(2),$(2)_latency_$$*,DATABASE=$(call revision_build,$(1),$(2))/final.odb CORNER=$$* $(call revision_env,$(1),$(2)),scripts/handoff/latency.tcl,$$@)
 endef
 
 $(foreach r,$(REVISIONS),$(foreach l,$(LEVELS),$(eval $(call handoff_rules,$(r),$(l)))))
