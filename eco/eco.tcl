@@ -332,11 +332,14 @@ if {$unplaced ne {}} {
   error "eco: new cells found no room: $unplaced"
 }
 for {set attempt 1} {$attempt <= 5} {incr attempt} {
-  # a failed legalisation may leave cells moved or flipped
+  # a failed legalisation may leave cells moved or flipped. The orientation
+  # goes first: set after the place, it moves a cell's origin, and a scan
+  # flop of the top that went back from R0 to MX came down one row onto its
+  # neighbour
   dict for {name _} $resized_cells {
     set inst [$block findInst $name]
-    $inst setLocation {*}[lrange [dict get $start_cells $name] 1 2]
     $inst setOrient [lindex [dict get $start_cells $name] 3]
+    $inst setLocation {*}[lrange [dict get $start_cells $name] 1 2]
   }
   set unplaced [legalise $resized_cells -max_displacement $eco_max_move]
   if {$unplaced eq {}} break
@@ -345,8 +348,8 @@ for {set attempt 1} {$attempt <= 5} {incr attempt} {
     lassign [dict get $start_cells $name] master x y orient
     puts "eco: $name finds no room as [[$inst getMaster] getName] within the move limit, and is $master again"
     $inst swapMaster [[ord::get_db] findMaster $master]
-    $inst setLocation $x $y
     $inst setOrient $orient
+    $inst setLocation $x $y
     dict unset resized_cells $name
   }
 }
@@ -398,4 +401,7 @@ foreach {file names} [list $out/eco_cells.txt $changed_cells $out/eco_nets.txt $
   puts $channel [join $names \n]
   close $channel
 }
+# every cell legal before the route; the route's own check comes after
+# an hour of routing at the top
+check_placement -verbose
 write_db $out/eco_placed.odb
