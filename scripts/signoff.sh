@@ -9,6 +9,7 @@ threads=${THREADS:-8}
 logs=build/signoff/logs
 mkdir -p "$logs"
 rm -f "$logs"/*.verdicts
+rmdir "$logs/top.lock" 2> /dev/null || true
 
 # each step's verdict goes to its chain's file; a step's output to its log
 step() {
@@ -26,6 +27,16 @@ step() {
   } >> "$logs/$chain.verdicts"
 }
 
+# one top-level run at a time: the two chains' top runs at 8 jobs each,
+# beside other runs, took the machine's 48 GB and the kernel ended them
+top_step() {
+  until mkdir "$logs/top.lock" 2> /dev/null; do
+    sleep 20
+  done
+  step "$@"
+  rmdir "$logs/top.lock"
+}
+
 openroad_check() {
   DATABASE=$1 openroad -exit -no_init -threads 1 "$2"
 }
@@ -35,7 +46,7 @@ engineering() {
   # the command, slice first: the top reads its run; each run's figures are
   # recorded in runs/signoff.csv
   step run-blt_slice signoff run signoff/blt_slice.toml --record --out build/signoff/blt_slice -j "$threads"
-  step run-zouk_blt signoff run signoff/zouk_blt.toml --record --out build/signoff/zouk_blt -j "$threads"
+  top_step run-zouk_blt signoff run signoff/zouk_blt.toml --record --out build/signoff/zouk_blt -j "$threads"
 
   # targets of each level's layout
   for level in blt_slice zouk_blt; do
@@ -72,7 +83,7 @@ production() {
   # that it does not measure, and what the ECO may touch against the routed
   # engineering database
   step run-blt_slice_prod signoff run signoff/blt_slice_prod.toml --record --out build/signoff/blt_slice_prod -j "$threads"
-  step run-zouk_blt_prod signoff run signoff/zouk_blt_prod.toml --record --out build/signoff/zouk_blt_prod -j "$threads"
+  top_step run-zouk_blt_prod signoff run signoff/zouk_blt_prod.toml --record --out build/signoff/zouk_blt_prod -j "$threads"
   for level in blt_slice zouk_blt; do
     step slvt-${level}_prod openroad_check build/${level}_prod/final.odb scripts/checks/slvt_share.tcl
     step hold-buffers-${level}_prod openroad_check build/${level}_prod/final.odb scripts/checks/hold_buffers.tcl
