@@ -9,9 +9,10 @@ whole outline, so the chip can route over it on M8 and M9 only. Two revisions
 are delivered with the same outline, pins, macros, power grid and clock tree:
 the engineering stepping at the base limits, and the production stepping,
 which a timing ECO repairs under 10 ps of hold uncertainty and a 90 ps
-transition limit. Neither revision is signed off (see Open items). The
-figures below are those of the engineering revision, whose layouts are the
-slice of 47bfe1b and the top of 6de4098.
+transition limit. Only the engineering slice is signed off (see Open
+items). The figures below are those of the release candidate of 20d75df
+(``runs/release_candidate.rst``), whose engineering layouts come from a clean
+build of 25900ff with the same flow; release 1.0 is not declared.
 
 Hand-off files
 --------------
@@ -52,9 +53,8 @@ hold the same values. The SDC files open with ``set_units -time ps
 -capacitance fF``, and every time in them is in ps. Each names a register
 near the mean clock arrival over all three corners as its port budgets'
 reference, where the sign-off chooses one at each corner, so slack read with
-these files can differ by a few ps. The slice's setup slack at SS reads
-+27.4 ps with them and +26.2 ps in the sign-off run of 47bfe1b, on the same
-parasitics. The production SDC files add the stepping's hold uncertainty
+these files can differ by a few ps (on the slice of 47bfe1b, +27.4 ps with
+them against +26.2 ps in its sign-off run, on the same parasitics). The production SDC files add the stepping's hold uncertainty
 and transition limit.
 
 Clocks
@@ -83,10 +83,13 @@ asynchronous to each other. The block has no clock generator or divider.
 The chip's tree must bring both clocks to the block's pins with the
 insertion below already inside the block. These are the earliest and latest
 clock arrivals at the registers, from the clock pin with no driver, on the
-hand-off's parasitics and the slices' hand-off views
-(``report_clock_latency``, with the 5% derates). They include each slice's
-own tree from its Liberty view (212.7 to 316.3 ps at SS behind the slice's
-clock pin).
+hand-off's parasitics and the slices' hand-off views, with the 5% derates
+(``report_clock_latency -include_internal_latency``, written by ``make
+handoff`` as ``zouk_blt_latency_CORNER.rpt`` from
+``scripts/handoff/latency.tcl``). They include each slice's own tree from its
+Liberty view (209.8 to 297.5 ps at SS behind the slice's clock pin). Figures
+of the engineering revision of release 1.0; the production revision keeps
+the same tree.
 
 .. list-table::
    :header-rows: 1
@@ -95,20 +98,24 @@ clock pin).
      - ``sample_clk``
      - ``hclk``
    * - SS
-     - 419.5 to 719.9 ps
-     - 83.8 to 112.0 ps
+     - 519.0 to 750.8 ps
+     - 81.4 to 110.2 ps
    * - TT
-     - 323.8 to 571.4 ps
-     - 64.1 to 87.3 ps
+     - 394.0 to 545.1 ps
+     - 62.5 to 87.0 ps
    * - FF
-     - 271.5 to 490.0 ps
-     - 52.5 to 73.6 ps
+     - 324.3 to 461.9 ps
+     - 51.6 to 74.5 ps
 
-The timing abstract gives the same figures without the derates, except
-``max_clock_tree_path`` of ``sample_clk`` at FF (255.7 ps, below its minimum
-of 285.7 ps). There, ``write_timing_model`` took the latest sink through a
-slice and wrote the slice pin's arrival without the slice's own tree. Balance
-the chip's tree to the table above.
+The earliest ``sample_clk`` arrival is at a port register of the south strip
+(``g_port[2].u_sti.skid_data[86]``) and the latest inside a slice, behind its
+clock pin (389.8 ps at SS at ``u_slice_0``) and its own tree. Balance the
+chip's tree to the table above. The timing abstract's
+``min_clock_tree_path`` and ``max_clock_tree_path`` of ``sample_clk`` do not
+agree with it: 333.3 to 715.1 ps at SS, 254.0 to 298.2 ps at TT and 206.0
+to 439.9 ps at FF, the rise and fall values far apart, since
+``write_timing_model`` takes some sinks through a slice without the slice's
+own tree (``runs/handoff_views.rst``).
 
 Resets
 ------
@@ -203,8 +210,9 @@ Pin order
 ``doc/pin_order.csv`` lists the 2,584 pins of the south edge from west to
 east, with the slice that owns each bit, its direction, its x position at
 the pin's centre and its layer. It was written by
-``scripts/handoff/pin_order.tcl`` from the routed top of 6de4098, and
-``make handoff`` writes the same table for each revision. Every pin is on M5
+``scripts/handoff/pin_order.tcl`` from the routed top of 6de4098; the same
+script on the top of release 1.0 writes it unchanged, and ``make handoff``
+writes the same table for each revision. Every pin is on M5
 at the die's edge, 0.24 or 0.288 um from the next, on the M5 track grid.
 Slice 0 is at the west and slice 7 at the east, and slices ``2c`` and
 ``2c+1`` share the span of column ``c``. Each slice has 323 pins, in the
@@ -219,19 +227,22 @@ Supplies and IR drop
 The block has one supply, ``VDD``, and one ground, ``VSS``, at 0.7 V at TT.
 Its pins are the M7 straps of its grid, 0.288 um wide and vertical over the
 whole height (y = 1.07 to 330.49 um). Each net has a strap every 10.8 um,
-each ``VDD`` strap 0.096 um east of a ``VSS`` strap (60 ``VDD`` and 61
-``VSS``). The chip's M8 straps must land on them.
-At the workload of the top-level testbench, the block draws 626.8 mW at TT,
-608.7 mW of it in the slices (``signoff run`` of the top at 6de4098).
+each ``VDD`` strap 0.096 um east of a ``VSS`` strap (59 ``VDD`` and 60
+``VSS`` pin shapes, as the sign-off command reads them). The chip's M8
+straps must land on them.
+At the workload of the top-level testbench, the block draws 627.2 mW at TT,
+including the slices' own runs' power (``signoff run`` of the top of the
+release candidate).
 
 The specification limits static IR drop to 3% a rail in all, and the
 project gives 1.5% of it to the slice and 1.5% to the top, both counted
-from the top's M7 pins. The slice reads 0.59% (``signoff run`` of the slice
-at 47bfe1b), and the top's grid drops 5.89% at the slices' pins
-(``scripts/checks/ir_split.py``), 6.48% in all. The block is already over
-the 3%, so no share is left to the chip: every millivolt that the chip's
-grid and package drop at the top's M7 pins comes on top, until the top's
-grid is rebuilt.
+from the top's M7 pins. The slice reads 0.62% (``signoff run`` of the slice
+of the release candidate), and the top's grid drops 1.530% at the slices' pins and 0.439% at its own
+cells (``scripts/checks/ir_split.py``), 2.152% in all with the slice's share.
+The sign-off command reads 2.94% on VDD and 3.39% on VSS, with each slice's
+current on one node (its ``tool:`` row). That leaves 0.85% of the 3% to the
+chip by the split check's figures, and none by the command's; the top's own
+1.5% is exceeded by 0.03 points.
 
 Scan
 ----
@@ -266,8 +277,8 @@ shifted bit.
      - 340
 
 The 34 chains hold 56,937 flops, and the scan shift simulation on the top's
-sign-off netlist passes through all of them (``make signoff`` on the top of
-6de4098).
+sign-off netlist shifts through all of them at their lengths (``scripts/scan_shift.sh`` on the release
+candidate).
 
 Estimates
 ---------
@@ -283,47 +294,54 @@ empty in the GDS.
 Open items
 ----------
 
-Nothing is signed off. These misses are listed in ``signoff/pending`` and
-under Open work in the README.
+Only the engineering slice is signed off. These misses are listed in
+``signoff/pending`` and under Open work in the README, with the figures of
+the release candidate.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - figure
+     - engineering
+     - production
      - limit
    * - top setup, func SS
-     - -24.0 ps (``sti_valid``, ``sto_ready`` into the register slices)
+     - -1.9 ps (``sti_data[799]``, 1 endpoint)
+     - -45.4 ps (18 endpoints); outputs -86.1 ps (``sto_last[0]``)
      - 0
-   * - top hold, SS and FF
-     - -19.9 ps and -19.3 ps
+   * - top hold
+     - -3.7 ps at SS, -0.6 ps at TT (``scan_in[32]``); FF passes
+     - -1.5 ps at FF (8 endpoints)
      - 0
    * - top data transition, SS
-     - 515 pins, worst 436 ps
-     - 120 ps
-   * - top port skew, SS
-     - 150.3 ps
-     - 55.6 ps
+     - 117 pins over 120 ps, worst 275.8 ps
+     - 928 pins over 90 ps, worst 232.4 ps
+     - 120 ps, 90 ps
    * - top clock slew, TT
-     - 77.0 ps at 2 pins
+     - 65.4 ps at 4 pins
+     - 82.3 ps at 4 pins
      - 60 ps
+   * - clock pins at SS
+     - slice 1 pin (96.6 ps), top 5 pins (95.6 ps)
+     - frozen tree
+     - 90 ps
+   * - slice data transition, SS
+     - passes
+     - 6 pins over 90 ps, worst 96.5 ps
+     - 120 ps, 90 ps
    * - IR drop, top and split
-     - 5.89% at the slices' pins, 6.48% in all
+     - top 1.530% at the slices' pins (the command 3.39% with each slice lumped), 2.152% in all
+     - the same grid
      - 1.5% a level, 3% in all
-   * - top hold buffers
-     - 9.57% of the cell area
-     - under 8%
-   * - flat timing, setup and hold
-     - -45.5 ps (SS func), -14.2 ps (FF)
+   * - flat timing
+     - setup -17.7 ps (SS func), hold -13.4 ps (FF)
+     - setup -73.0 ps (SS func), hold -15.7 ps (FF)
      - 0
    * - sample-clock skew across the hierarchy
-     - 231.6 ps at SS
+     - 105.9 ps at SS, 72.5 ps at FF
+     - the same tree
      - 100 ps
-   * - slice data transition, SS
-     - 14 pins, up to 143.0 ps
-     - 120 ps
 
-The top's figures above were timed with the slices' views that ``make all``
-writes. With the slices' hand-off views, the same layout reads a hold slack
-of -8.8 ps at SS and -19.3 ps at FF, and a setup slack of -24.0 ps
-(``runs/handoff_views.rst``).
+The top's figures were timed with the slices' views that ``make all``
+writes, which the hand-off's slice views equal in recipe: one corner a
+session, from the written SPEF, without ``set_driving_cell``.

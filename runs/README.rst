@@ -387,6 +387,42 @@ derate.
      -
      -
      - The top's clock tree (Balance on routed estimates)
+   * - blt_slice
+     - release candidate (clean build of 25900ff): routed, one closure round
+     - +26.5
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 21,069
+     - Release candidate of 20d75df
+   * - blt_slice-prod
+     - release candidate: production ECO, two rounds
+     - +26.6
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - 21,069
+     - Release candidate of 20d75df; Production-stepping ECO of the slice (A second round)
+   * - zouk_blt
+     - release candidate (clean build of 25900ff): routed, no closure round
+     - -1.9
+     -
+     - -3.7
+     - 0
+     - 0
+     - 212,702
+     - Release candidate of 20d75df
+   * - zouk_blt-prod
+     - release candidate: production ECO (20d75df), ECO's own extraction
+     - -89.7
+     - -430.9
+     - -1.5
+     - 0
+     - 0 router
+     - 212,702
+     - Release candidate of 20d75df
 
 The slice figures come from the RTL as synthesised at each run, which still
 changed between runs (38,672 cells in the first, 31,578 in the last). The

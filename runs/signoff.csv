@@ -16,19 +16,19 @@ blt_slice,timed_endpoints,27780
 blt_slice,wire_length_um,324414
 blt_slice-prod,bench_latency_cycles,8
 blt_slice-prod,bench_well_frames_per_cycle,1
-blt_slice-prod,cell_area_um2,5883.64
+blt_slice-prod,cell_area_um2,5884.75
 blt_slice-prod,core_area_um2,20446.7
 blt_slice-prod,die_area_um2,21069.1
 blt_slice-prod,excepted_endpoints,8
 blt_slice-prod,exceptions,3
-blt_slice-prod,hold_slack_ns,0.002059
+blt_slice-prod,hold_slack_ns,0.002099
 blt_slice-prod,max_delays_ns,11.111
 blt_slice-prod,period_ns,1.111
-blt_slice-prod,power_mw,76.1777
-blt_slice-prod,setup_slack_ns,0.026936
+blt_slice-prod,power_mw,76.1782
+blt_slice-prod,setup_slack_ns,0.026577
 blt_slice-prod,synth_cells,31555
 blt_slice-prod,timed_endpoints,27780
-blt_slice-prod,wire_length_um,324467
+blt_slice-prod,wire_length_um,324411
 zouk_blt,bench_latency_cycles,8
 zouk_blt,bench_well_frames_per_cycle,1
 zouk_blt,cell_area_um2,5607.75
