@@ -166,7 +166,7 @@ allows nothing open.
        ceef46b
    * - ``zouk_blt-prod``
      - recorded (outside the script, its's command, -j 4)
-     - SIGNOFF FAIL on slack, electrical, clocks and IR; its DRC (442 windows) had not finished when this record was written
+     - SIGNOFF FAIL, 25 passed (DRC on 442 windows, LVS, routing, frozen among them); failed: slack, electrical, clocks, IR; open: levels (the production slice reads OPEN)
    * - ``zouk_blt-prod``
      - release
      - not run: there was no time left for a third top-level
@@ -207,7 +207,7 @@ with the script's commands, on the top's ``--release`` outputs):
      -
    * - IR split
      - at the slices' pins 1.530%, own cells 0.439%; split 0.621% + 1.530% = 2.152%, fails on the top's 1.5%
-     - not run: it needs the production top's finished run
+     - started after the production top's run; its result is not in these records
    * - flat timing, SS and FF, both modes
      - setup -17.7 ps (SS func), hold -0.1 ps (SS), -13.4 ps (FF): FAIL
      - setup -73.0 ps (SS func, ``sample_rst_n`` to ``smp_ready[0]``), hold -3.5 ps (SS), -15.7 ps (FF, ``hresetn`` to ``u_ahb_regs.flush_pending``): FAIL

@@ -44,3 +44,18 @@ zouk_blt,setup_slack_ns,-0.005309
 zouk_blt,synth_cells,18287
 zouk_blt,timed_endpoints,30210
 zouk_blt,wire_length_um,715208
+zouk_blt-prod,bench_latency_cycles,8
+zouk_blt-prod,bench_well_frames_per_cycle,1
+zouk_blt-prod,cell_area_um2,5709.75
+zouk_blt-prod,core_area_um2,210605
+zouk_blt-prod,die_area_um2,212702
+zouk_blt-prod,excepted_endpoints,1408
+zouk_blt-prod,exceptions,10
+zouk_blt-prod,hold_slack_ns,-0.00152
+zouk_blt-prod,max_delays_ns,28.834
+zouk_blt-prod,period_ns,1.111
+zouk_blt-prod,power_mw,627.501
+zouk_blt-prod,setup_slack_ns,-0.086055
+zouk_blt-prod,synth_cells,18287
+zouk_blt-prod,timed_endpoints,30210
+zouk_blt-prod,wire_length_um,717022
