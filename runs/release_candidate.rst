@@ -207,7 +207,7 @@ with the script's commands, on the top's ``--release`` outputs):
      -
    * - IR split
      - at the slices' pins 1.530%, own cells 0.439%; split 0.621% + 1.530% = 2.152%, fails on the top's 1.5%
-     - started after the production top's run; its result is not in these records
+     - 1.530% at the slices' pins, own cells 0.440%, sum 2.152%: FAIL (the top's 1.5%)
    * - flat timing, SS and FF, both modes
      - setup -17.7 ps (SS func), hold -0.1 ps (SS), -13.4 ps (FF): FAIL
      - setup -73.0 ps (SS func, ``sample_rst_n`` to ``smp_ready[0]``), hold -3.5 ps (SS), -15.7 ps (FF, ``hresetn`` to ``u_ahb_regs.flush_pending``): FAIL
