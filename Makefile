@@ -19,7 +19,8 @@ detail_inputs = $(common) flow/common/detail.tcl flow/$(1)/setup.tcl $(call sdc,
 cts_inputs = $(common) flow/common/cts.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(wildcard flow/$(1)/trunk.tcl flow/$(1)/balance.tcl) $(call sdc,$(1))
 groute_inputs = $(common) flow/common/groute.tcl flow/$(1)/setup.tcl $(call sdc,$(1))
 route_inputs = $(common) flow/common/route.tcl flow/$(1)/setup.tcl $(call sdc,$(1))
-closure_inputs = $(common) flow/common/closure.tcl flow/common/reroute.tcl flow/common/detour.tcl flow/$(1)/setup.tcl $(call sdc,$(1))
+closure_inputs = $(common) flow/common/closure.tcl flow/common/reroute.tcl flow/common/detour.tcl flow/$(1)/setup.tcl $(call sdc,$(1)) \
+  $(if $(filter zouk_blt,$(1)),eco/extract.tcl eco/eco.tcl eco/route.tcl)
 gds_inputs = scripts/gds.sh
 abstract_inputs = $(common) flow/common/abstract.tcl flow/$(1)/setup.tcl
 timing_view_inputs = $(common) flow/common/timing_view.tcl flow/$(1)/setup.tcl $(call sdc,$(1))
@@ -84,6 +85,17 @@ build/%/route.odb: build/%/groute.odb build/%/route.hash
 build/%/final.odb: build/%/route.odb build/%/closure.hash
 	$(call run_stage,$*,closure)
 
+# the top's closure is a repair on its routed, extracted database by the
+# ECO's scripts, under the base constraints, in sessions of their own: the
+# closure stage's own round rerouted the changed nets in the repair's
+# session, and did not converge (28,239 router markers on the build of
+# 951cc08), while the ECO's route of 3,572 changed nets of the production
+# top converged with none
+build/zouk_blt/final.odb: build/zouk_blt/route.odb build/zouk_blt/closure.hash
+	$(call run_stage,zouk_blt,closure)
+	$(call run_eco,zouk_blt,build/zouk_blt/repair,ECO_MODE=closure,3,build/zouk_blt/closure_routed.odb)
+	for ext in odb def v; do cp build/zouk_blt/repair/final.$$ext build/zouk_blt/final.$$ext; done
+
 build/blt_slice/final.gds: build/blt_slice/final.odb build/blt_slice/gds.hash
 	scripts/gds.sh blt_slice > build/blt_slice/gds.log 2>&1 || { tail -20 build/blt_slice/gds.log; exit 1; }
 
@@ -121,10 +133,6 @@ proofs:
 	sby -f -d build/formal/swapper_lead tests/formal/swapper_lead.sby
 	sby -f --prefix build/formal/tile_end tests/formal/tile_end.sby
 
-# every level to GDS, the sign-off command on each, and the project's own
-# checks; outside CI
-signoff: all
-	THREADS=$(THREADS) sh scripts/signoff.sh
 
 # the test command of every landing
 ci:
@@ -152,3 +160,23 @@ FORCE:
 include scripts/handoff/handoff.mk
 
 include eco/eco.mk
+
+# every level to GDS, the sign-off command on each, and the project's own
+# checks, outside CI: scripts/signoff.sh in four parts, each started once
+# what it reads is built, so that a slice is signed off while the top is
+# still being built (make -j3). A top's part waits for both tops' layouts:
+# a top-level run beside the top's ECO session is not known to fit the
+# machine's memory
+TOP_THREADS ?= $(THREADS)
+signoff_run = THREADS=$(THREADS) TOP_THREADS=$(TOP_THREADS) sh scripts/signoff.sh
+.PHONY: signoff-slice signoff-slice_prod signoff-top signoff-top_prod
+signoff-slice: build/blt_slice/final.gds $(slice_views)
+	$(signoff_run) slice
+signoff-slice_prod: $(eco_slice)/final.gds $(eco_slice_views)
+	$(signoff_run) slice_prod
+signoff-top: build/zouk_blt/final.gds $(slice_views) $(eco_top)/final.gds signoff-slice
+	$(signoff_run) top
+signoff-top_prod: $(eco_top)/final.gds $(eco_slice_views) signoff-slice_prod signoff-top
+	$(signoff_run) top_prod
+signoff: signoff-slice signoff-slice_prod signoff-top signoff-top_prod
+	$(signoff_run) summary

@@ -8,7 +8,6 @@ eco_inputs = $(common) eco/extract.tcl eco/eco.tcl eco/route.tcl flow/common/rer
 # the production stepping of both levels, and the slice's views for the top
 eco: $(eco_slice)/final.gds $(eco_top)/final.gds $(eco_slice_views)
 
-signoff: eco
 
 # the routed engineering database is extracted in a session of its own, since
 # extraction drops the router's patches from the session's database; the
@@ -19,16 +18,17 @@ signoff: eco
 # revision's. A second round repairs the pins that the first round's routes
 # loaded anew: the slice of ceef46b had 21 pins over 90 ps at SS after one
 # round, 20 of them on data nets that the round had routed again
-# $(1) level, $(2) folder, $(3) settings, $(4) rounds
+# $(1) level, $(2) folder, $(3) settings, $(4) rounds, $(5) the routed
+# database to start from (the level's final one unless given)
 define run_eco
 	@mkdir -p $(2)
-	@echo "$(1) production ECO at $(THREADS) threads, $(4) rounds"
-	@start=$$(date +%s); start_db=build/$(1)/final.odb; origin=; \
+	@echo "$(1) ECO in $(2) at $(THREADS) threads, $(4) rounds"
+	@start=$$(date +%s); start_db=$(if $(5),$(5),build/$(1)/final.odb); origin=; \
 	for round in $$(seq 1 $(4)); do \
 	  dir=$(2)/round$$round; mkdir -p $$dir; \
 	  LEVEL=$(1) THREADS=$(THREADS) DATABASE=$$start_db SPEF=$$dir/start.spef \
 	    $(OPENROAD) eco/extract.tcl > $$dir/extract.log 2>&1 || { tail -20 $$dir/extract.log; exit 1; }; \
-	  LEVEL=$(1) THREADS=$(THREADS) ECO_START=$$start_db ECO_SPEF=$$dir/start.spef ECO_OUT=$$dir ECO_ORIGIN_CELLS=$$origin $(3) \
+	  LEVEL=$(1) THREADS=$(THREADS) ECO_START=$$start_db ECO_SPEF=$$dir/start.spef ECO_OUT=$$dir ECO_ROUND=$$round ECO_ORIGIN_CELLS=$$origin $(3) \
 	    $(OPENROAD) eco/eco.tcl > $$dir/eco.log 2>&1 || { tail -20 $$dir/eco.log; exit 1; }; \
 	  route_db=$$dir/eco_placed.odb; \
 	  for attempt in 1 2 3 4 5; do \
@@ -48,13 +48,13 @@ define run_eco
 endef
 
 $(eco_slice)/final.odb: build/blt_slice/final.odb $(call eco_inputs,blt_slice)
-	$(call run_eco,blt_slice,$(eco_slice),,2)
+	$(call run_eco,blt_slice,$(eco_slice),ECO_SDC=constraints/blt_slice_prod.sdc,2)
 
 # the top's database holds the engineering slice's abstract, so the
 # production slice must keep that abstract exactly
 $(eco_top)/final.odb: build/zouk_blt/final.odb $(eco_slice_views) $(call eco_inputs,zouk_blt)
 	@cmp build/blt_slice/blt_slice.lef $(eco_slice)/blt_slice.lef
-	$(call run_eco,zouk_blt,$(eco_top),BLOCK_VIEWS=$(eco_slice)/blt_slice,1)
+	$(call run_eco,zouk_blt,$(eco_top),ECO_SDC=constraints/zouk_blt_prod.sdc BLOCK_VIEWS=$(eco_slice)/blt_slice,1)
 
 $(eco_slice)/final.gds: $(eco_slice)/final.odb eco/gds.sh
 	eco/gds.sh blt_slice $(eco_slice) > $(eco_slice)/gds.log 2>&1 || { tail -20 $(eco_slice)/gds.log; exit 1; }

@@ -13,7 +13,18 @@ read_db $start
 read_timing {SS FF}
 set ::clock_tree_built 1
 read_flow_constraints
-read_sdc constraints/${level}_prod.sdc
+# the production stepping's constraints, or none: the engineering top's
+# closure repairs under the base constraints (ECO_MODE=closure)
+set eco_closure [expr {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) eq "closure"}]
+if {[info exists ::env(ECO_SDC)] && $::env(ECO_SDC) ne ""} {
+  read_sdc $::env(ECO_SDC)
+}
+# the closure repairs data nets to the production stepping's 90 ps (the
+# flow's own repair aims 25% under the base limit of 120 ps for the same
+# reason), so that the production ECO finds little left
+if {$eco_closure} {
+  set_max_transition [expr {120 * (100 - $route_slew_margin) / 100.0}] [current_design]
+}
 set_parasitics_model
 set_cell_limits
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
@@ -64,8 +75,10 @@ if {[info exists ::env(ECO_ORIGIN_CELLS)] && $::env(ECO_ORIGIN_CELLS) ne ""} {
   puts "eco: [dict size $origin_cells] cells' places before the first round"
 }
 
-# the cells that drive the clock tree stay as they are; the repair leaves
-# clock nets alone, so a change here is undone and reported
+# the cells that drive the clock tree stay as they are in the production
+# stepping, whose clock tree is frozen; the repair leaves clock nets alone,
+# so a change here is undone and reported. The engineering top's closure may
+# size the tree's buffers up where their pins read slow
 set tree_cells {}
 foreach pin [get_pins -hierarchical *] {
   if {[get_property $pin direction] eq "output" && [sta::is_clock $pin]} {
@@ -74,6 +87,28 @@ foreach pin [get_pins -hierarchical *] {
   }
 }
 puts "eco: [dict size $tree_cells] cells drive the clock tree"
+set frozen_tree_cells $tree_cells
+if {$eco_closure} {
+  set frozen_tree_cells {}
+}
+
+# the top's registers keep their sizes: a resized register's clock pin
+# changes its leaf net, which is then routed again, and the production top
+# of 20d75df, whose ECO had resized scan registers of the south strip, read
+# 82.3 ps of clock slew at TT at sto_data[258] against 65.4 ps before it.
+# The repair may use no register cell (dont_touch on the registers instead
+# stopped it: no buffer may go in front of a dont_touch cell's pin)
+set register_cells {}
+if {$level eq "zouk_blt"} {
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master isSequential]} {
+        lappend register_cells {*}[get_lib_cells -quiet */[$master getName]]
+      }
+    }
+  }
+  puts "eco: [llength $register_cells] register cells barred from the repair"
+}
 
 # margins of the repair: a slew margin of 20% took 2,902 cells of the slice,
 # 7.3% of its instances and past the stepping's 6%, and 5% took 735; the
@@ -82,9 +117,49 @@ puts "eco: [dict size $tree_cells] cells drive the clock tree"
 set eco_slew_margin 5
 set eco_setup_margin 10
 set eco_hold_margin 3
+# the engineering top's closure keeps the flow's setup margin: flat timing
+# read the top's input paths into the register slices 16 ps worse than the
+# top's own run with the slices' timing views (sti_data[799] to
+# g_port[6].u_sti.out_data[31], -17.7 against -1.9 ps at SS on the release
+# candidate of 20d75df), and it leaves hold margin for the production
+# stepping's 5 ps of added hold uncertainty
+if {$eco_closure} {
+  set eco_setup_margin $setup_margin
+  set eco_hold_margin 5
+}
+# the closure's third round repairs setup with the delay cells free to take
+# smaller sizes (hold repair then adds HB1xp67 cells where hold needs them),
+# and resized cells may move 2 um on each axis: after two rounds the top's
+# worst paths ran from sti_data inputs through two HB4xp67 cells of the
+# flow's hold repair (120 ps each at SS), and the setup repair could not
+# size up their BUFx2 input buffer within 1 um (sti_data[697] to
+# g_port[5].u_sti.out_data[57] at -19.9 ps)
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set free_delay_cells [expr {$eco_closure && $eco_round >= 3}]
+# the top's long wires: sized on global-route estimates, BUFx2 and BUFx3
+# wire buffers of the production top of 20d75df read up to 118.7 ps at
+# their outputs once routed (sto_last[0] at -86.1 ps of setup through two of
+# them), so the top's repair buffers its wires with stronger cells
+set wire_buffer_barred {}
+if {$level eq "zouk_blt"} {
+  set wire_buffer_barred [get_lib_cells {*/BUFx2_ASAP7_75t_* */BUFx3_ASAP7_75t_* */BUFx4_ASAP7_75t_*}]
+}
+# the top's hold repair: the production top of 20d75df took HB4xp67 cells
+# (127 ps at SS each) for hold misses of a few picoseconds, two of them in
+# front of g_port[6].u_sti.skid_data[105], whose setup then read -41.8 ps;
+# the smallest delay cell and a setup margin keep the repair's steps small
+set hold_cells $delay_cells
+set hold_setup_margin 0
+if {$level eq "zouk_blt"} {
+  set hold_cells [get_lib_cells */HB1xp67_ASAP7_75t_*]
+  set hold_setup_margin $eco_setup_margin
+}
 # the legaliser takes whole microns on each axis; 2 um on both would allow
 # a diagonal move of 2.7 um, so 1 um on each keeps every move under 2 um
 set eco_max_move {1 1}
+if {$free_delay_cells} {
+  set eco_max_move {2 2}
+}
 
 # slew and capacitance first, then setup, then hold at both corners; no
 # buffer is removed, since the stepping only adds, resizes and moves
@@ -93,11 +168,63 @@ set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
 global_route -start_incremental
 source flow/common/detour.tcl
 puts "eco: [buffer_detours 60 [cell_name BUFx12f]] buffers on detoured nets"
+
+# an output port whose only driver is a buffer far from the port's pin: the
+# wire between them is the port's slew, which no size of the buffer mends
+# (scan_out[31] read 184 ps behind a BUFx24 on the closure's trial). In the
+# engineering top's closure the buffer moves beside the pin, is legalised as
+# a new cell is, and the repair then buffers the wire in front of it
+set moved_port_buffers {}
+proc move_port_buffers {reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set moved {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+    set terms [[$bterm getNet] getITerms]
+    if {[llength $terms] != 1 || [llength [[$bterm getNet] getBTerms]] != 1} continue
+    set driver [[lindex $terms 0] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]] || [$driver getPlacementStatus] ne "PLACED"} continue
+    set pin [$bterm getBBox]
+    set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    lassign [$driver getLocation] x y
+    if {hypot($px - $x, $py - $y) < $reach * $dbu} continue
+    set width [[$driver getMaster] getWidth]
+    set height [[$driver getMaster] getHeight]
+    set nx [expr {min(max($px, [$core xMin]), [$core xMax] - $width)}]
+    set ny [expr {min(max($py, [$core yMin]), [$core yMax] - $height)}]
+    $driver setLocation $nx $ny
+    dict set moved [$driver getName] 1
+  }
+  return $moved
+}
+if {$eco_closure} {
+  set moved_port_buffers [move_port_buffers 40]
+  puts "eco: [dict size $moved_port_buffers] buffers of output ports move beside their pins"
+}
+
 set_dont_use $delay_cells
+if {$wire_buffer_barred ne {}} {
+  set_dont_use $wire_buffer_barred
+}
+if {$register_cells ne {}} {
+  set_dont_use $register_cells
+}
 repair_design -slew_margin $eco_slew_margin -cap_margin 10
+if {$free_delay_cells} {
+  unset_dont_use $delay_cells
+}
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_buffer_removal
-unset_dont_use $delay_cells
-if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -skip_buffer_removal} message]} {
+if {$free_delay_cells} {
+  set_dont_use $delay_cells
+}
+if {$wire_buffer_barred ne {}} {
+  unset_dont_use $wire_buffer_barred
+}
+unset_dont_use $hold_cells
+if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $hold_setup_margin -skip_buffer_removal} message]} {
   puts "eco: hold repair stopped: $message"
 }
 set_dont_use $delay_cells
@@ -178,6 +305,24 @@ proc upsize_slow_drivers {tree_cells} {
     set drivers {}
     foreach pin [slew_violators] {
       set split [string last / $pin]
+      # a port's pin: the driver of its net, a cell of this level
+      if {$split < 0} {
+        set bterm [$block findBTerm $pin]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+          puts "eco: no port for $pin"
+          continue
+        }
+        set driver ""
+        foreach other [[$bterm getNet] getITerms] {
+          if {[$other isOutputSignal]} {
+            set driver [$other getInst]
+          }
+        }
+        if {$driver eq "" || [dict exists $tree_cells [$driver getName]]} continue
+        if {[[$driver getMaster] isSequential] || [[$driver getMaster] isBlock]} continue
+        dict set drivers [$driver getName] $driver
+        continue
+      }
       set inst_name [string range $pin 0 [expr {$split - 1}]]
       set term_name [string range $pin [expr {$split + 1}] end]
       set inst [$block findInst $inst_name]
@@ -217,10 +362,10 @@ proc upsize_slow_drivers {tree_cells} {
   }
   return $resized
 }
-upsize_slow_drivers $tree_cells
+upsize_slow_drivers $frozen_tree_cells
 
 set block [ord::get_db_block]
-dict for {name master} $tree_cells {
+dict for {name master} $frozen_tree_cells {
   set inst [$block findInst $name]
   if {[[$inst getMaster] getName] ne $master} {
     puts "eco: $name of the clock tree was resized to [[$inst getMaster] getName], and is $master again"
@@ -263,14 +408,14 @@ set new_cells {}
 set resized_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $start_cells $name]} {
+  if {![dict exists $start_cells $name] || [dict exists $moved_port_buffers $name]} {
     dict set new_cells $name 1
   } elseif {[lindex [dict get $start_cells $name] 0] ne [[$inst getMaster] getName]} {
     dict set resized_cells $name 1
   }
 }
 dict for {name _} $resized_cells {
-  if {![dict exists $origin_cells $name]} continue
+  if {$eco_closure || ![dict exists $origin_cells $name]} continue
   lassign [dict get $origin_cells $name] master x y
   lassign [dict get $start_cells $name] start_master start_x start_y
   if {$x != $start_x || $y != $start_y} {
@@ -331,7 +476,9 @@ foreach band $bands {
 if {$unplaced ne {}} {
   error "eco: new cells found no room: $unplaced"
 }
-for {set attempt 1} {$attempt <= 5} {incr attempt} {
+# each failed attempt names the cells that found no room, which take their
+# old sizes back; the top's repair left a few at each of five attempts
+for {set attempt 1} {$attempt <= 30} {incr attempt} {
   # a failed legalisation may leave cells moved or flipped. The orientation
   # goes first: set after the place, it moves a cell's origin, and a scan
   # flop of the top that went back from R0 to MX came down one row onto its

@@ -11,7 +11,9 @@ read_db [expr {[info exists ::env(ECO_ROUTE_START)] ? $::env(ECO_ROUTE_START) : 
 read_timing {SS FF}
 set ::clock_tree_built 1
 read_flow_constraints
-read_sdc constraints/${level}_prod.sdc
+if {[info exists ::env(ECO_SDC)] && $::env(ECO_SDC) ne ""} {
+  read_sdc $::env(ECO_SDC)
+}
 set_parasitics_model
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 set block [ord::get_db_block]
