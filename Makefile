@@ -164,17 +164,18 @@ include eco/eco.mk
 # every level to GDS, the sign-off command on each, and the project's own
 # checks, outside CI: scripts/signoff.sh in four parts, each started once
 # what it reads is built, so that a slice is signed off while the top is
-# still being built (make -j3). A top's part waits for both tops' layouts:
-# a top-level run beside the top's ECO session is not known to fit the
-# machine's memory
-TOP_THREADS ?= $(THREADS)
+# still being built and the engineering top while the production top's ECO
+# runs (make -j3). The top's run at 14 jobs took 51 minutes, and the machine
+# used at most 24.1 GB with the production top's ECO routing beside it
+# (runs/zouk_blt_closure_eco.rst)
+TOP_THREADS ?= 14
 signoff_run = THREADS=$(THREADS) TOP_THREADS=$(TOP_THREADS) sh scripts/signoff.sh
 .PHONY: signoff-slice signoff-slice_prod signoff-top signoff-top_prod
 signoff-slice: build/blt_slice/final.gds $(slice_views)
 	$(signoff_run) slice
 signoff-slice_prod: $(eco_slice)/final.gds $(eco_slice_views)
 	$(signoff_run) slice_prod
-signoff-top: build/zouk_blt/final.gds $(slice_views) $(eco_top)/final.gds signoff-slice
+signoff-top: build/zouk_blt/final.gds $(slice_views) signoff-slice
 	$(signoff_run) top
 signoff-top_prod: $(eco_top)/final.gds $(eco_slice_views) signoff-slice_prod signoff-top
 	$(signoff_run) top_prod

@@ -54,7 +54,7 @@ $(eco_slice)/final.odb: build/blt_slice/final.odb $(call eco_inputs,blt_slice)
 # production slice must keep that abstract exactly
 $(eco_top)/final.odb: build/zouk_blt/final.odb $(eco_slice_views) $(call eco_inputs,zouk_blt)
 	@cmp build/blt_slice/blt_slice.lef $(eco_slice)/blt_slice.lef
-	$(call run_eco,zouk_blt,$(eco_top),ECO_SDC=constraints/zouk_blt_prod.sdc BLOCK_VIEWS=$(eco_slice)/blt_slice,1)
+	$(call run_eco,zouk_blt,$(eco_top),ECO_SDC=constraints/zouk_blt_prod.sdc BLOCK_VIEWS=$(eco_slice)/blt_slice,2)
 
 $(eco_slice)/final.gds: $(eco_slice)/final.odb eco/gds.sh
 	eco/gds.sh blt_slice $(eco_slice) > $(eco_slice)/gds.log 2>&1 || { tail -20 $(eco_slice)/gds.log; exit 1; }

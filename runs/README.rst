@@ -423,6 +423,33 @@ derate.
      - 0 router
      - 212,702
      - Release candidate of 20d75df
+   * - zouk_blt
+     - closure by ECO (b02246c), round 1 of 3, own extraction
+     - -23.9
+     - -99.0
+     - -1.6
+     - 0
+     - 0 router
+     - 212,702
+     - The top's closure as an ECO on its routed database
+   * - zouk_blt
+     - closure by ECO (b02246c), round 2 of 3, own extraction
+     - -19.9
+     - -57.0
+     - +4.5
+     - 0
+     - 0 router
+     - 212,702
+     - The top's closure as an ECO on its routed database
+   * - zouk_blt
+     - closure by ECO (b02246c), round 3 of 3, own extraction
+     - +4.7
+     - 0
+     - +3.5
+     - 0
+     - 0 router
+     - 212,702
+     - The top's closure as an ECO on its routed database
 
 The slice figures come from the RTL as synthesised at each run, which still
 changed between runs (38,672 cells in the first, 31,578 in the last). The
