@@ -450,6 +450,24 @@ derate.
      - 0 router
      - 212,702
      - The top's closure as an ECO on its routed database
+   * - zouk_blt
+     - closed top of b02246c: ``signoff run --record``
+     - +6.0
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 212,702
+     - The top's closure as an ECO on its routed database
+   * - zouk_blt-prod
+     - production ECO of the closed top, two rounds: ``signoff run --record``
+     - +9.6
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - 212,702
+     - Production-stepping ECO of the top (On the closed top of b02246c)
 
 The slice figures come from the RTL as synthesised at each run, which still
 changed between runs (38,672 cells in the first, 31,578 in the last). The

@@ -46,16 +46,16 @@ zouk_blt,timed_endpoints,30210
 zouk_blt,wire_length_um,720388
 zouk_blt-prod,bench_latency_cycles,8
 zouk_blt-prod,bench_well_frames_per_cycle,1
-zouk_blt-prod,cell_area_um2,5709.75
+zouk_blt-prod,cell_area_um2,5952.77
 zouk_blt-prod,core_area_um2,210605
 zouk_blt-prod,die_area_um2,212702
 zouk_blt-prod,excepted_endpoints,1408
 zouk_blt-prod,exceptions,10
-zouk_blt-prod,hold_slack_ns,-0.00152
+zouk_blt-prod,hold_slack_ns,0.002784
 zouk_blt-prod,max_delays_ns,28.834
 zouk_blt-prod,period_ns,1.111
-zouk_blt-prod,power_mw,627.501
-zouk_blt-prod,setup_slack_ns,-0.086055
+zouk_blt-prod,power_mw,627.977
+zouk_blt-prod,setup_slack_ns,0.009582
 zouk_blt-prod,synth_cells,18287
 zouk_blt-prod,timed_endpoints,30210
-zouk_blt-prod,wire_length_um,717022
+zouk_blt-prod,wire_length_um,720665

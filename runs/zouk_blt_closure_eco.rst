@@ -131,7 +131,9 @@ Trial of the production ECO on the new settings
 The stronger wire buffers alone take the production ECO past its 6% of
 touched instances; after a closure that has already repaired the data nets
 to 90 ps, the ECO touches a quarter of that. The production ECO of the
-three-round closure is in the next section.
+three-round closure (64 instances touched, setup +9.6 ps, hold +2.8 ps at
+its sign-off) is in the production ECO's record of the top
+(``runs/zouk_blt_eco.rst``, On the closed top of b02246c).
 
 Sign-off of the closed top
 --------------------------
@@ -174,3 +176,30 @@ candidate):
   ``clkbuf_4_4__f_clock_gate_28/A`` (PASS; five pins up to 95.6 ps before);
 - flat timing at SS, mode func: setup -12.9 ps (FAIL; -17.7 ps before), hold
   +3.8 ps; sample-clock skew 108.6 ps at SS (FAIL; 105.9 ps before).
+
+What flat timing reads differently
+----------------------------------
+
+The worst flat hold path at FF, ``u_slice_5/res_data[0]`` into
+``g_port[5].u_res.skid_data[0]``, timed by OpenROAD on the closed top with
+the slice's FF timing view and the sign-off's FF parasitics of the top, and
+by ``scripts/flat/run.sh`` on both netlists and both levels' sign-off
+parasitics:
+
+::
+
+   view:  u_slice_5/sample_clk 206.1 ps, arc to res_data[0] 202.5 ps, D at 411.0 ps, hold slack +5.3 ps
+   flat:  the slice's tree, register and output buffer, D at 394.3 ps, hold slack -11.4 ps
+
+The capture side is the same in both (the top's own tree, 407.3 ps at the
+register's clock pin). The view's early arc from the clock pin to
+``res_data[0]`` is about 14 ps longer than the path inside the slice that
+flat timing traces, which is optimistic for hold. The cause has not been
+found: the view is written in a session of its own for the corner
+(``flow/common/timing_view.tcl``), from the flow's own extraction, while
+flat timing reads the sign-off's extraction, whose via resistances the
+command sets (17.2 to 6.3 ohm) where the kit's LEF has none. The same gap
+at SS would make the slices' capture registers earlier in flat timing than
+the views say, as the flat setup misses into the slices show. A hold
+margin or an early derate on the slices' arcs in the top's closure is the
+next attempt.

@@ -81,19 +81,85 @@ to keep the session's time for the sign-off of what was built; the top's
 production revision was therefore not finished, and ``make signoff`` did not
 reach ``scripts/signoff.sh``.
 
+On the closed top of b02246c
+----------------------------
+
+The engineering top now ends with three closure rounds of the same scripts
+under the base constraints (``runs/zouk_blt_closure_eco.rst``), which repair
+its data nets to 90 ps at SS, and its ECO runs two rounds. At the top the
+ECO bars BUFx2, BUFx3 and BUFx4 as wire buffers, keeps every register's
+size, takes HB1xp67 alone for hold with a 10 ps setup margin, and sizes the
+drivers of slow output ports. One run at 8 threads, on the production
+slice of 20d75df, each round on the flow's extraction of the one before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - cells added / resized / moved
+     - setup WNS at SS
+     - hold WNS at FF (10 ps uncertainty)
+     - pins over 90 ps at SS
+   * - start (closed top)
+     -
+     - +4.7
+     - -1.5
+     - 7
+   * - 1
+     - 55 / 3 / 2 (largest move 0.162 um)
+     - -7.2 (``u_slice_7/scan_out[0]`` to ``scan_out[28]``, mode shift)
+     - +1.4
+     - 2
+   * - 2
+     - 5 / 2 / 0
+     - +11.2
+     - +3.0
+     - 2
+
+Round 1 took 32 minutes (its route restarted once at a pin that lost its
+access point), round 2 20 minutes. Left over 90 ps: ``sto_data[615]``
+(113.0 ps) and its driver's output ``output2281/Y`` (109.9 ps): the output
+buffer is a BUFx2, and a BUFx4f in its place found no room within the 1 um
+allowed on each axis, so the script gave it its old size back.
+
+``signoff run signoff/zouk_blt_prod.toml --record -j 14`` (47 minutes):
+
+::
+
+   FAIL  slack        36 of 39 items passed
+           fail pending/output_setup/*: nothing fails under the pending row zouk_blt-prod:slack:output_setup/*: remove the row
+           fail pending/setup/*: nothing fails under the pending row zouk_blt-prod:slack:setup/*: remove the row
+           fail pending/hold/*: nothing fails under the pending row zouk_blt-prod:slack:hold/*: remove the row
+   OPEN  electrical   11 of 13 items passed
+           fail slew/shift/SS: 2 pins over; worst sto_data[615] 0.113 ns (at most 0.09), output2281/Y 0.1099 ns (at most 0.09)
+   OPEN  clocks       14 of 16 items passed
+           fail slew/func/TT: 65.184 ps (at most 60), sto_data[258]$_DFF_P_/CLK; 4 of 6045 pins over
+   OPEN  ir           0 of 2 items passed
+   OPEN  levels       0 of 1 items passed
+           fail blt_slice: build/signoff/blt_slice_prod/report.json says OPEN [open: listed at the block's level]
+   PASS  frozen       5 of 5 items passed
+   PASS  drc          3 of 3 items passed
+   figures: ... setup_slack_ns=0.009582 hold_slack_ns=0.002784 ...
+   SIGNOFF FAIL zouk_blt-prod (not signed off): 25 passed; failed: slack; open: ir, clocks, electrical, levels
+
+Setup (+9.6 ps) and hold (+2.8 ps with the stepping's 10 ps of hold
+uncertainty) pass at every corner in both modes; the slack group failed
+only on the three pending rows of the misses of 20d75df, which are removed.
+The clock slew at TT is the engineering top's (the ECO may not touch the
+tree), the electrical row is the two pins above, ``levels`` reads the
+production slice's OPEN verdict, and IR is the command's ``tool:`` row.
+
+The project's checks on the production top: 64 of 38,624 instances touched
+(0.17%: 60 added, 4 resized, 2 moved, none removed), largest move 0.162 um
+at ``output1573``; the 8 slices and both supply nets (144,307 shapes)
+unchanged; SLVT 5.9%; hold buffers 6.48% of cell area.
+
 Not run or not met
 ------------------
 
-- The top's production revision of neither 951cc08 nor ceef46b exists: the
-  route of the changed nets alone ends with 35 (trial) and 65 (ceef46b)
-  markers, and passes over the nets at the markers make it worse. More
-  iterations, or a wider set of nets routed again around the markers, are
-  the next attempts.
-- The top's share of touched instances, moves and frozen items have not been
-  measured on a finished production top, and its sign-off has not run. By the
-  ECO's own counts the run of ceef46b touched 2,410 cells (1,725 added, 629
-  resized, 56 moved), 6.8% of the 35,374 cells of its engineering top
-  (``scripts/checks/slvt_share.tcl``'s count), over the stepping's 6%; the
-  trial on 951cc08 touched 2,020. Fewer touched cells (a smaller slew margin
-  at the top, or the repair limited to the pins over 90 ps) go with the
-  route's convergence as the next attempts.
+- The production tops of 951cc08 and ceef46b were not finished (their
+  routes ended with markers, above); that of 20d75df missed setup by
+  89.7 ps (``runs/release_candidate.rst``). The production top of the closed
+  top of b02246c is the current one.
+- Two pins of the production top stay over 90 ps at SS (above), where the
+  move limit leaves no room for a stronger output buffer.
