@@ -10,9 +10,11 @@ are delivered with the same outline, pins, macros, power grid and clock tree:
 the engineering stepping at the base limits, and the production stepping,
 which a timing ECO repairs under 10 ps of hold uncertainty and a 90 ps
 transition limit. Only the engineering slice is signed off (see Open
-items). The figures below are those of the release candidate of 20d75df
-(``runs/release_candidate.rst``), whose engineering layouts come from a clean
-build of 25900ff with the same flow; release 1.0 is not declared.
+items). The figures below are those of the closed top of b02246c and its
+production top (``runs/zouk_blt_closure_eco.rst``, ``runs/zouk_blt_eco.rst``)
+with the slices of the release candidate of 20d75df
+(``runs/release_candidate.rst``), unless a figure names another build;
+release 1.0 is not declared.
 
 Hand-off files
 --------------
@@ -88,8 +90,8 @@ hand-off's parasitics and the slices' hand-off views, with the 5% derates
 handoff`` as ``zouk_blt_latency_CORNER.rpt`` from
 ``scripts/handoff/latency.tcl``). They include each slice's own tree from its
 Liberty view (209.8 to 297.5 ps at SS behind the slice's clock pin). Figures
-of the engineering revision of release 1.0; the production revision keeps
-the same tree.
+of the engineering revision, from ``make handoff`` on the closed top of
+b02246c; the production revision keeps the same tree.
 
 .. list-table::
    :header-rows: 1
@@ -98,21 +100,21 @@ the same tree.
      - ``sample_clk``
      - ``hclk``
    * - SS
-     - 519.0 to 750.8 ps
-     - 81.4 to 110.2 ps
+     - 517.5 to 751.7 ps
+     - 78.6 to 107.4 ps
    * - TT
-     - 394.0 to 545.1 ps
-     - 62.5 to 87.0 ps
+     - 393.6 to 545.5 ps
+     - 59.9 to 84.0 ps
    * - FF
-     - 324.3 to 461.9 ps
-     - 51.6 to 74.5 ps
+     - 324.4 to 461.2 ps
+     - 49.2 to 71.7 ps
 
 The earliest ``sample_clk`` arrival is at a port register of the south strip
 (``g_port[2].u_sti.skid_data[86]``) and the latest inside a slice, behind its
-clock pin (389.8 ps at SS at ``u_slice_0``) and its own tree. Balance the
+clock pin (390.2 ps at SS at ``u_slice_0``) and its own tree. Balance the
 chip's tree to the table above. The timing abstract's
 ``min_clock_tree_path`` and ``max_clock_tree_path`` of ``sample_clk`` do not
-agree with it: 333.3 to 715.1 ps at SS, 254.0 to 298.2 ps at TT and 206.0
+agree with it: on the release candidate of 20d75df, 333.3 to 715.1 ps at SS, 254.0 to 298.2 ps at TT and 206.0
 to 439.9 ps at FF, the rise and fall values far apart, since
 ``write_timing_model`` takes some sinks through a slice without the slice's
 own tree (``runs/handoff_views.rst``).
@@ -211,7 +213,7 @@ Pin order
 east, with the slice that owns each bit, its direction, its x position at
 the pin's centre and its layer. It was written by
 ``scripts/handoff/pin_order.tcl`` from the routed top of 6de4098; the same
-script on the top of release 1.0 writes it unchanged, and ``make handoff``
+script on the closed top of b02246c writes it unchanged, and ``make handoff``
 writes the same table for each revision. Every pin is on M5
 at the die's edge, 0.24 or 0.288 um from the next, on the M5 track grid.
 Slice 0 is at the west and slice 7 at the east, and slices ``2c`` and
@@ -230,14 +232,14 @@ whole height (y = 1.07 to 330.49 um). Each net has a strap every 10.8 um,
 each ``VDD`` strap 0.096 um east of a ``VSS`` strap (59 ``VDD`` and 60
 ``VSS`` pin shapes, as the sign-off command reads them). The chip's M8
 straps must land on them.
-At the workload of the top-level testbench, the block draws 627.2 mW at TT,
-including the slices' own runs' power (``signoff run`` of the top of the
-release candidate).
+At the workload of the top-level testbench, the block draws 627.8 mW at TT,
+including the slices' own runs' power (``signoff run`` of the closed top of
+b02246c).
 
 The specification limits static IR drop to 3% a rail in all, and the
 project gives 1.5% of it to the slice and 1.5% to the top, both counted
 from the top's M7 pins. The slice reads 0.62% (``signoff run`` of the slice
-of the release candidate), and the top's grid drops 1.530% at the slices' pins and 0.439% at its own
+of the release candidate), and the top's grid drops 1.530% at the slices' pins and 0.440% at its own
 cells (``scripts/checks/ir_split.py``), 2.152% in all with the slice's share.
 The sign-off command reads 2.94% on VDD and 3.39% on VSS, with each slice's
 current on one node (its ``tool:`` row). That leaves 0.85% of the 3% to the
@@ -296,7 +298,7 @@ Open items
 
 Only the engineering slice is signed off. These misses are listed in
 ``signoff/pending`` and under Open work in the README, with the figures of
-the release candidate.
+the closed top of b02246c and its production top.
 
 .. list-table::
    :header-rows: 1
@@ -305,24 +307,20 @@ the release candidate.
      - engineering
      - production
      - limit
-   * - top setup, func SS
-     - -1.9 ps (``sti_data[799]``, 1 endpoint)
-     - -45.4 ps (18 endpoints); outputs -86.1 ps (``sto_last[0]``)
-     - 0
-   * - top hold
-     - -3.7 ps at SS, -0.6 ps at TT (``scan_in[32]``); FF passes
-     - -1.5 ps at FF (8 endpoints)
+   * - top setup and hold
+     - pass (+6.0 ps, +3.5 ps)
+     - pass (+9.6 ps, +2.8 ps with 10 ps of hold uncertainty)
      - 0
    * - top data transition, SS
-     - 117 pins over 120 ps, worst 275.8 ps
-     - 928 pins over 90 ps, worst 232.4 ps
+     - passes
+     - 2 pins over 90 ps, worst 113.0 ps (``sto_data[615]``)
      - 120 ps, 90 ps
    * - top clock slew, TT
-     - 65.4 ps at 4 pins
-     - 82.3 ps at 4 pins
+     - 65.2 ps at 4 pins
+     - 65.2 ps at 4 pins
      - 60 ps
    * - clock pins at SS
-     - slice 1 pin (96.6 ps), top 5 pins (95.6 ps)
+     - slice 1 pin (96.6 ps); the top passes (88.8 ps)
      - frozen tree
      - 90 ps
    * - slice data transition, SS
@@ -334,12 +332,12 @@ the release candidate.
      - the same grid
      - 1.5% a level, 3% in all
    * - flat timing
-     - setup -17.7 ps (SS func), hold -13.4 ps (FF)
-     - setup -73.0 ps (SS func), hold -15.7 ps (FF)
+     - setup -12.9 ps (SS func), hold -11.4 ps (FF)
+     - setup -10.7 ps (SS func), hold -11.4 ps (FF)
      - 0
    * - sample-clock skew across the hierarchy
-     - 105.9 ps at SS, 72.5 ps at FF
-     - the same tree
+     - 108.6 ps at SS, 72.7 ps at FF
+     - 110.6 ps at SS, 73.1 ps at FF
      - 100 ps
 
 The top's figures were timed with the slices' views that ``make all``
