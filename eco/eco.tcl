@@ -298,53 +298,54 @@ proc slew_violators {} {
   }
   return $pins
 }
+# the cell of this level that drives a net, or ""
+proc net_driver {net} {
+  set driver ""
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+    }
+  }
+  return $driver
+}
+# the cell that drives a pin named in a slew report: the pin's own cell for
+# an output, the driver of its net for an input or a port
+proc pin_driver {block pin} {
+  set split [string last / $pin]
+  if {$split < 0} {
+    set bterm [$block findBTerm $pin]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      puts "eco: no port for $pin"
+      return ""
+    }
+    return [net_driver [$bterm getNet]]
+  }
+  set inst_name [string range $pin 0 [expr {$split - 1}]]
+  set term_name [string range $pin [expr {$split + 1}] end]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    puts "eco: no instance for $pin"
+    return ""
+  }
+  set term [$inst findITerm $term_name]
+  if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+    return ""
+  }
+  if {[$term isOutputSignal]} {
+    return $inst
+  }
+  return [net_driver [$term getNet]]
+}
 proc upsize_slow_drivers {tree_cells} {
   set block [ord::get_db_block]
   set resized 0
   for {set round 1} {$round <= 4} {incr round} {
     set drivers {}
     foreach pin [slew_violators] {
-      set split [string last / $pin]
-      # a port's pin: the driver of its net, a cell of this level
-      if {$split < 0} {
-        set bterm [$block findBTerm $pin]
-        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-          puts "eco: no port for $pin"
-          continue
-        }
-        set driver ""
-        foreach other [[$bterm getNet] getITerms] {
-          if {[$other isOutputSignal]} {
-            set driver [$other getInst]
-          }
-        }
-        if {$driver eq "" || [dict exists $tree_cells [$driver getName]]} continue
-        if {[[$driver getMaster] isSequential] || [[$driver getMaster] isBlock]} continue
-        dict set drivers [$driver getName] $driver
-        continue
-      }
-      set inst_name [string range $pin 0 [expr {$split - 1}]]
-      set term_name [string range $pin [expr {$split + 1}] end]
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
-      }
-      if {$inst eq "NULL"} {
-        puts "eco: no instance for $pin"
-        continue
-      }
-      set term [$inst findITerm $term_name]
-      if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
-      if {[$term isOutputSignal]} {
-        set driver $inst
-      } else {
-        set driver ""
-        foreach other [[$term getNet] getITerms] {
-          if {[$other isOutputSignal]} {
-            set driver [$other getInst]
-          }
-        }
-      }
+      set driver [pin_driver $block $pin]
       if {$driver eq "" || [dict exists $tree_cells [$driver getName]]} continue
       if {[[$driver getMaster] isSequential] || [[$driver getMaster] isBlock]} continue
       dict set drivers [$driver getName] $driver

@@ -50,15 +50,20 @@ openroad_check() {
   DATABASE=$1 openroad -exit -no_init -threads 1 "$2"
 }
 
+# a level's SLVT share, hold-buffer area, and clock pins at SS against the
+# production stepping's 90 ps, which its ECO may not repair
+level_checks() {
+  level=$1
+  step slvt-$level openroad_check build/$level/final.odb scripts/checks/slvt_share.tcl
+  step hold-buffers-$level openroad_check build/$level/final.odb scripts/checks/hold_buffers.tcl
+  step clock-slew-$level env LEVEL=$level THREADS=1 DATABASE=build/$level/final.odb \
+    SPEF=build/signoff/$level/parasitics/SS.spef openroad -exit -no_init -threads 1 scripts/checks/clock_slew.tcl
+}
+
 slice() {
   # the command's figures are recorded in runs/signoff.csv
   step run-blt_slice signoff run signoff/blt_slice.toml --record --out build/signoff/blt_slice -j "$threads"
-  step slvt-blt_slice openroad_check build/blt_slice/final.odb scripts/checks/slvt_share.tcl
-  step hold-buffers-blt_slice openroad_check build/blt_slice/final.odb scripts/checks/hold_buffers.tcl
-  # clock pins at SS against the production stepping's 90 ps, which its ECO
-  # may not repair
-  step clock-slew-blt_slice env LEVEL=blt_slice THREADS=1 DATABASE=build/blt_slice/final.odb \
-    SPEF=build/signoff/blt_slice/parasitics/SS.spef openroad -exit -no_init -threads 1 scripts/checks/clock_slew.tcl
+  level_checks blt_slice
   # the slice's utilisation is judged as placed, and printed as routed beside it
   step slice-outline env ROUTED=build/blt_slice/final.odb DATABASE=build/blt_slice/global.odb \
     openroad -exit -no_init -threads 1 scripts/checks/slice_outline.tcl
@@ -71,10 +76,7 @@ slice() {
 top() {
   # the top reads the slice's run (its power, for the drop at the slices)
   top_step run-zouk_blt signoff run signoff/zouk_blt.toml --record --out build/signoff/zouk_blt -j "$top_threads"
-  step slvt-zouk_blt openroad_check build/zouk_blt/final.odb scripts/checks/slvt_share.tcl
-  step hold-buffers-zouk_blt openroad_check build/zouk_blt/final.odb scripts/checks/hold_buffers.tcl
-  step clock-slew-zouk_blt env LEVEL=zouk_blt THREADS=1 DATABASE=build/zouk_blt/final.odb \
-    SPEF=build/signoff/zouk_blt/parasitics/SS.spef openroad -exit -no_init -threads 1 scripts/checks/clock_slew.tcl
+  level_checks zouk_blt
   step top-channels openroad_check build/zouk_blt/final.odb scripts/checks/top_channels.tcl
   step ir-split python3 scripts/checks/ir_split.py build/signoff/blt_slice/report.json build/signoff/zouk_blt/report.json build/zouk_blt/final.odb blt_slice
   slice=build/signoff/blt_slice
