@@ -167,7 +167,9 @@ include eco/eco.mk
 # still being built and the engineering top while the production top's ECO
 # runs (make -j3). The top's run at 14 jobs took 51 minutes, and the machine
 # used at most 24.1 GB with the production top's ECO routing beside it
-# (runs/zouk_blt_closure_eco.rst)
+# (runs/zouk_blt_closure_eco.rst). The production top's part waits for the
+# engineering top's command run only (the script's lock), not for its own
+# checks, which then run beside it
 TOP_THREADS ?= 14
 signoff_run = THREADS=$(THREADS) TOP_THREADS=$(TOP_THREADS) sh scripts/signoff.sh
 .PHONY: signoff-slice signoff-slice_prod signoff-top signoff-top_prod
@@ -177,7 +179,7 @@ signoff-slice_prod: $(eco_slice)/final.gds $(eco_slice_views)
 	$(signoff_run) slice_prod
 signoff-top: build/zouk_blt/final.gds $(slice_views) signoff-slice
 	$(signoff_run) top
-signoff-top_prod: $(eco_top)/final.gds $(eco_slice_views) signoff-slice_prod signoff-top
+signoff-top_prod: $(eco_top)/final.gds $(eco_slice_views) signoff-slice_prod build/zouk_blt/final.gds
 	$(signoff_run) top_prod
 signoff: signoff-slice signoff-slice_prod signoff-top signoff-top_prod
 	$(signoff_run) summary
