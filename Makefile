@@ -23,8 +23,9 @@ closure_inputs = $(common) flow/common/closure.tcl flow/common/reroute.tcl flow/
   $(if $(filter zouk_blt,$(1)),eco/extract.tcl eco/eco.tcl eco/route.tcl)
 gds_inputs = scripts/gds.sh
 abstract_inputs = $(common) flow/common/abstract.tcl flow/$(1)/setup.tcl
-timing_view_inputs = $(common) flow/common/timing_view.tcl flow/$(1)/setup.tcl $(call sdc,$(1))
-slice_views := build/blt_slice/blt_slice.lef build/blt_slice/blt_slice.gds $(foreach c,$(CORNERS),build/blt_slice/blt_slice_$(c).lib)
+timing_view_inputs = $(common) flow/common/timing_view.tcl flow/common/view_corrections.py flow/$(1)/setup.tcl $(call sdc,$(1))
+slice_views := build/blt_slice/blt_slice.lef build/blt_slice/blt_slice.gds \
+  $(foreach c,$(CORNERS),build/blt_slice/blt_slice_$(c).lib build/blt_slice/blt_slice_$(c).min.lib)
 
 .PHONY: all FORCE ci ci-flow early proofs check-floorplan signoff clean-% $(foreach l,$(LEVELS),$(addsuffix -$(l),$(STAGES)))
 
@@ -112,6 +113,10 @@ build/blt_slice/blt_slice.gds: build/blt_slice/final.gds
 
 build/blt_slice/blt_slice_%.lib: build/blt_slice/final.odb build/blt_slice/timing_view.hash
 	$(call run_stage,blt_slice,timing_view,CORNER=$*,_$*)
+
+# the view for min delays comes from the same session
+# (explicit rules: the pattern rule above would take it for a corner named FF.min)
+$(foreach c,$(CORNERS),$(eval build/blt_slice/blt_slice_$(c).min.lib: build/blt_slice/blt_slice_$(c).lib ; test -f $$@))
 
 # the routed levels' pictures in the README
 doc/images/blt_slice_routed.png: build/blt_slice/final.odb scripts/layout_image.py

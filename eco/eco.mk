@@ -1,6 +1,7 @@
 eco_slice := build/blt_slice_prod
 eco_top := build/zouk_blt_prod
-eco_slice_views := $(eco_slice)/blt_slice.lef $(eco_slice)/blt_slice.gds $(foreach c,$(CORNERS),$(eco_slice)/blt_slice_$(c).lib)
+eco_slice_views := $(eco_slice)/blt_slice.lef $(eco_slice)/blt_slice.gds \
+  $(foreach c,$(CORNERS),$(eco_slice)/blt_slice_$(c).lib $(eco_slice)/blt_slice_$(c).min.lib)
 eco_inputs = $(common) eco/extract.tcl eco/eco.tcl eco/route.tcl flow/common/reroute.tcl flow/common/detour.tcl flow/$(1)/setup.tcl $(call sdc,$(1)) constraints/$(1)_prod.sdc
 
 .PHONY: eco
@@ -71,6 +72,8 @@ $(eco_slice)/blt_slice.lef: $(eco_slice)/final.odb flow/common/abstract.tcl $(co
 $(eco_slice)/blt_slice.gds: $(eco_slice)/final.gds
 	cp $< $@
 
-$(eco_slice)/blt_slice_%.lib: $(eco_slice)/final.odb flow/common/timing_view.tcl $(common) flow/blt_slice/setup.tcl $(call sdc,blt_slice) constraints/blt_slice_prod.sdc
+$(eco_slice)/blt_slice_%.lib: $(eco_slice)/final.odb flow/common/timing_view.tcl flow/common/view_corrections.py $(common) flow/blt_slice/setup.tcl $(call sdc,blt_slice) constraints/blt_slice_prod.sdc
 	LEVEL=blt_slice THREADS=$(THREADS) DATABASE=$< OUT=$(eco_slice) CORNER=$* REVISION_SDC=constraints/blt_slice_prod.sdc \
 	  $(OPENROAD) flow/common/timing_view.tcl > $(eco_slice)/timing_view_$*.log 2>&1 || { tail -20 $(eco_slice)/timing_view_$*.log; exit 1; }
+
+$(foreach c,$(CORNERS),$(eval $(eco_slice)/blt_slice_$(c).min.lib: $(eco_slice)/blt_slice_$(c).lib ; test -f $$@))

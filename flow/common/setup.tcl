@@ -25,6 +25,12 @@ proc block_libs {corner} {
   return [lmap name $block_views {string cat $name _$corner.lib}]
 }
 
+# and each block's view for min delays (flow/common/timing_view.tcl)
+proc block_min_libs {corner} {
+  global block_views
+  return [lmap name $block_views {string cat $name _$corner.min.lib}]
+}
+
 # slow corner for setup; the fast one joins once hold is repaired
 proc read_timing {corners} {
   global macro_libs extra_libs
@@ -33,8 +39,12 @@ proc read_timing {corners} {
   }
   foreach corner $corners {
     set args [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
-    foreach lib [concat [corner_libs $corner] $macro_libs $extra_libs [block_libs $corner]] {
+    foreach lib [concat [corner_libs $corner] $macro_libs $extra_libs] {
       read_liberty {*}$args $lib
+    }
+    foreach lib [block_libs $corner] min_lib [block_min_libs $corner] {
+      read_liberty {*}$args -max $lib
+      read_liberty {*}$args -min $min_lib
     }
   }
 }
