@@ -24,6 +24,7 @@ step() {
 }
 
 step model python3 -m pytest -q tests/model
+step unit-flow python3 -m pytest -q tests/flow
 step unit-top sh tests/top/run.sh
 step unit-quantile sh tests/quantile/run.sh
 step unit-slice env RANK_COMPARATORS=64 sh tests/slice/run.sh tests/cases/slice_workload.case \
