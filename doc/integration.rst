@@ -200,6 +200,19 @@ or with several corners loaded, a view takes that cell's delay or the slow
 corner's clock to output into every arc. The top's abstract is built on the
 slices' abstracts of the same revision, written the same way.
 
+``write_timing_model`` writes every arc nominally, without the constraints'
+5% derates, and a clocked output's arc from its latest path alone
+(``runs/slice_views.rst``). From commit e718998 on, the slice's views are
+corrected with the slice's own derated timing: each input's checks, each
+output's arc for late delays, and a second file per corner
+(``blt_slice_CORNER.min.lib``) for min delays, read with ``read_liberty
+-min``. The top's abstract, which has two clocks, is not corrected: it
+carries the model's nominal arcs. Apply the chip's own derates to its delay
+arcs, and allow for its checks carrying none (on the slice, the derates
+moved the checks by 9 to 14 ps at FF and 16 to 24 ps at SS) and for its
+outputs' early arrivals, which can lie 20% below the arc. The hand-off of
+b02246c was written before the correction.
+
 The abstract has no mode ``shift``. Shift at 10 ns with 3,000 ps budgets is
 timed with the netlist, the SPEF files and ``zouk_blt_shift.sdc``, or flat
 with the slices' netlists and SPEF files (``read_spef -path u_slice_N``).
