@@ -468,6 +468,24 @@ derate.
      - 0
      - 212,702
      - Production-stepping ECO of the top (On the closed top of b02246c)
+   * - zouk_blt
+     - one ``make -j3 signoff`` from a clean checkout of e718998 (slice views corrected), three closure rounds: ``signoff run --record``
+     - -3.6
+     - -3.6
+     - -1.4
+     - 0
+     - 0
+     - 212,702
+     - One make signoff from a clean checkout, commit e718998
+   * - zouk_blt-prod
+     - production ECO of that top, two rounds: ``signoff run --record``
+     - -0.2
+     - -0.2
+     - -0.5
+     - 0
+     - 0
+     - 212,702
+     - One make signoff from a clean checkout, commit e718998
 
 The slice figures come from the RTL as synthesised at each run, which still
 changed between runs (38,672 cells in the first, 31,578 in the last). The
