@@ -91,8 +91,9 @@ From the top's recorded run (``build/signoff/logs/run-zouk_blt.log``):
   +8.5 ps; the command's extraction reads 12 ps less.
 - ``fail hold/func/FF`` and ``hold/shift/FF: -0.001404 ns``,
   ``g_port[2].u_sto.skid_data[106]`` to ``sto_data[356]`` (its scan input),
-  6 of 13,704 endpoints, -4.9 ps in all: the round 3 extraction reads the
-  same -1.4 ps; its hold repair had stopped at +4.8 ps on round 2's.
+  6 of 13,704 endpoints, -4.9 ps in all: round 3's repair session read
+  hold at +4.8 ps on round 2's extraction, so it added no hold buffer, and
+  the extraction after its routes reads the same -1.4 ps.
 - ``fail slew/func/SS: wire37406/A 0.1409 ns``: a BUFx4f wire buffer that
   drives a net spanning 52.6 x 45.4 um.
 - ``fail slew/func/FF: 4 pins over; clkbuf_4_14_0_clock_gate_36/A 0.1262
