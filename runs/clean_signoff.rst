@@ -192,6 +192,22 @@ minutes beside the top's build.
 rows, from the same build: SIGNOFF PARTIAL, slack and electrical open on
 each top's own rows.
 
+A fourth closure round, tried after the run
+-------------------------------------------
+
+Not part of the make: one more round of the closure on this build's top,
+by the commands that ``eco/eco.mk``'s ``run_eco`` gives a round, with
+``ECO_ROUND=4`` and ``ECO_MODE=closure`` at 8 threads, into a folder of its
+own (15 minutes, its route ran once with no stop). It added 38 cells and
+resized 6, moved none. By the round's own extraction: setup +11.8 ps (from
++8.5 ps; ``sto_last[0]`` the worst), hold +4.9 ps (from -1.4 ps),
+``wire37406/A`` no longer over the limit, and the four leaf buffers behind
+``clock_gate_36`` still at 123.2 to 127.0 ps in its report, since sizing
+their BUFx24 driver is all the round may do. The sign-off command was not
+run on it. So a fourth round would take the top's slack misses and its data
+pin, and the tree's net needs a change of its own: its 16 loads split under
+a second buffer, or a tree built with a smaller fanout on that gate.
+
 What this run is and is not
 ---------------------------
 
