@@ -168,7 +168,7 @@ passing:
   ``build/signoff``, and it found the production slice's ``--release`` run,
   which had been written there beside the make. The recorded run of the
   production slice, in ``build/signoff/blt_slice_prod``, is OPEN, which
-  would have left this item open. ``--release`` runs now go elsewhere.
+  would have left this item open. A ``--release`` run must write its output elsewhere.
 - clocks at TT (70.5 ps, the engineering tree) and IR (``tool:``): open.
 
 Own checks: SLVT 6.3%, hold buffers 7.12%; IR split 1.530% at the slices'

@@ -170,6 +170,9 @@ What follows
 The top is built on these views from commit e718998 on: its hold repair now
 sees the misses that flat timing showed, at the cost of more hold buffers at
 the top. The clean ``make signoff`` of that commit carries the result
-(``runs/release_candidate.rst``). The flat setup misses on the scan inputs
-stay as long as the top's port budgets take their reference from the top's
-registers alone.
+(``runs/clean_signoff.rst``): flat timing read setup +8.3 ps at SS and hold
+-1.4 ps at FF there, the same hold figure as the top's own run, with hold
+buffers at 7.08% of the top's cell area (6.44% on the closed top of
+b02246c). The 23 ps by which the input budgets' reference differs between
+the two analyses remains; on that build no scan input missed in flat
+timing.
