@@ -173,6 +173,6 @@ the top. The clean ``make signoff`` of that commit carries the result
 (``runs/clean_signoff.rst``): flat timing read setup +8.3 ps at SS and hold
 -1.4 ps at FF there, the same hold figure as the top's own run, with hold
 buffers at 7.08% of the top's cell area (6.44% on the closed top of
-b02246c). The 23 ps by which the input budgets' reference differs between
-the two analyses remains; on that build no scan input missed in flat
-timing.
+b02246c). The input budgets' reference still differs between the two
+analyses by construction (23 ps on the closed top of b02246c; not measured
+on e718998), and on that build no scan input missed in flat timing.
