@@ -20,7 +20,7 @@ cts_inputs = $(common) flow/common/cts.tcl flow/$(1)/setup.tcl flow/$(1)/clock.t
 groute_inputs = $(common) flow/common/groute.tcl flow/$(1)/setup.tcl $(call sdc,$(1))
 route_inputs = $(common) flow/common/route.tcl flow/$(1)/setup.tcl $(call sdc,$(1))
 closure_inputs = $(common) flow/common/closure.tcl flow/common/reroute.tcl flow/common/detour.tcl flow/$(1)/setup.tcl $(call sdc,$(1)) \
-  $(if $(filter zouk_blt,$(1)),eco/extract.tcl eco/eco.tcl eco/route.tcl)
+  $(if $(filter zouk_blt,$(1)),eco/extract.tcl eco/eco.tcl eco/route.tcl eco/port_budgets.tcl eco/clock_split.tcl)
 gds_inputs = scripts/gds.sh
 abstract_inputs = $(common) flow/common/abstract.tcl flow/$(1)/setup.tcl
 timing_view_inputs = $(common) flow/common/timing_view.tcl flow/common/view_corrections.py flow/$(1)/setup.tcl $(call sdc,$(1))
@@ -91,10 +91,15 @@ build/%/final.odb: build/%/route.odb build/%/closure.hash
 # closure stage's own round rerouted the changed nets in the repair's
 # session, and did not converge (28,239 router markers on the build of
 # 951cc08), while the ECO's route of 3,572 changed nets of the production
-# top converged with none
+# top converged with none. Four rounds: the third repairs setup with the
+# delay cells free, and its routes left hold misses on the top of e718998
+# (-1.4 ps at FF, g_port[2].u_sto.skid_data[106] to sto_data[356]) and a
+# data pin at 140.9 ps, which a fourth round with the same settings, tried
+# outside make on that top, repaired by its own extraction (setup +11.8 ps,
+# hold +4.9 ps; runs/clean_signoff.rst)
 build/zouk_blt/final.odb: build/zouk_blt/route.odb build/zouk_blt/closure.hash
 	$(call run_stage,zouk_blt,closure)
-	$(call run_eco,zouk_blt,build/zouk_blt/repair,ECO_MODE=closure,3,build/zouk_blt/closure_routed.odb)
+	$(call run_eco,zouk_blt,build/zouk_blt/repair,ECO_MODE=closure,4,build/zouk_blt/closure_routed.odb)
 	for ext in odb def v; do cp build/zouk_blt/repair/final.$$ext build/zouk_blt/final.$$ext; done
 
 build/blt_slice/final.gds: build/blt_slice/final.odb build/blt_slice/gds.hash

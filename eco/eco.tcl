@@ -12,6 +12,10 @@ if {[info exists ::env(BLOCK_VIEWS)]} {
 read_db $start
 read_timing {SS FF}
 set ::clock_tree_built 1
+# the port budgets are moved onto sign-off's reference registers once the
+# parasitics are read (eco/port_budgets.tcl)
+source eco/port_budgets.tcl
+record_port_budgets
 read_flow_constraints
 # the production stepping's constraints, or none: the engineering top's
 # closure repairs under the base constraints (ECO_MODE=closure)
@@ -35,6 +39,7 @@ proc read_extracted {spef} {
   }
 }
 read_extracted $::env(ECO_SPEF)
+align_port_budgets SS FF
 timing_summary eco_start
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_start.electrical.rpt
 
@@ -203,6 +208,13 @@ proc move_port_buffers {reach} {
 if {$eco_closure} {
   set moved_port_buffers [move_port_buffers 40]
   puts "eco: [dict size $moved_port_buffers] buffers of output ports move beside their pins"
+}
+
+# the engineering top's tree nets whose far loads read over the production
+# stepping's 90 ps get a buffer in front of those loads (eco/clock_split.tcl)
+if {$eco_closure} {
+  source eco/clock_split.tcl
+  puts "eco: [split_slow_clock_nets 90 [cell_name BUFx12f]] clock nets split"
 }
 
 set_dont_use $delay_cells

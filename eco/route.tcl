@@ -10,6 +10,8 @@ if {[info exists ::env(BLOCK_VIEWS)]} {
 read_db [expr {[info exists ::env(ECO_ROUTE_START)] ? $::env(ECO_ROUTE_START) : "$out/eco_placed.odb"}]
 read_timing {SS FF}
 set ::clock_tree_built 1
+source eco/port_budgets.tcl
+record_port_budgets
 read_flow_constraints
 if {[info exists ::env(ECO_SDC)] && $::env(ECO_SDC) ne ""} {
   read_sdc $::env(ECO_SDC)
@@ -60,6 +62,7 @@ write_spef $out/final.spef
 foreach corner {SS FF} {
   read_spef -corner $corner $out/final.spef
 }
+align_port_budgets SS FF
 timing_summary eco_final
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_final.electrical.rpt
 puts "eco: $markers router violations"

@@ -1,0 +1,102 @@
+# A clock-tree net whose far loads read slow: the loads beyond the widest
+# gap in their distance from the driver get a buffer of their own, midway
+# between the driver and their centre, so that each of the two wires is
+# about half the length. The engineering top of e718998 had one tree net of
+# 16 leaf buffers behind a BUFx24 (clknet_0_clock_gate_36), ten of them
+# within 20 um of the driver and six 52 to 59 um away, which read 116.2 ps
+# at SS and 126.2 ps at FF at the far six (the base limit is 120 ps, the
+# production stepping's 90 ps); the closure's sizing cannot mend a wire.
+# Only nets whose loads are all buffers or inverters of the tree are split,
+# since a leaf net's registers would change their clock arrival one by one.
+# The production stepping's tree is frozen, so this runs only in the
+# engineering top's closure.
+
+proc clock_pin_slew {pin} {
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+
+proc split_slow_clock_nets {limit buffer_cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set slow {}
+  foreach pin [get_pins -hierarchical *] {
+    if {![sta::is_clock $pin] || [get_property $pin direction] ne "input"} continue
+    set slew [clock_pin_slew $pin]
+    if {$slew <= $limit} continue
+    set term [sta::sta_to_db_pin $pin]
+    if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
+    set net [$term getNet]
+    dict set slow [$net getName] $net
+  }
+  set split 0
+  dict for {name net} $slow {
+    set driver ""
+    set loads {}
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      } elseif {[$term isInputSignal]} {
+        lappend loads $term
+      }
+    }
+    if {$driver eq "" || [llength [$net getBTerms]] > 0} {
+      puts "clock_split: $name is driven by a port or by nothing of this level, and stays"
+      continue
+    }
+    set kinds [lsort -unique [lmap term $loads {[[$term getInst] getMaster] getName}]]
+    if {[llength $loads] < 4 || [llength [lsearch -all -inline -not -regexp $kinds {^(BUF|INV|CKINV)}]] > 0} {
+      puts "clock_split: $name has [llength $loads] loads ([join $kinds {, }]), not all tree buffers, and stays"
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set ranked {}
+    foreach term $loads {
+      lassign [$term getAvgXY] found x y
+      lappend ranked [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $term $x $y]
+    }
+    set ranked [lsort -real -index 0 $ranked]
+    # the widest gap in distance from the driver, leaving two loads or more
+    # on each side
+    set cut -1
+    set widest 0
+    for {set k 1} {$k < [llength $ranked] - 1} {incr k} {
+      set gap [expr {[lindex $ranked [expr {$k + 1}] 0] - [lindex $ranked $k 0]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set cut [expr {$k + 1}]
+      }
+    }
+    if {$cut < 0 || $widest < 10.0 * $dbu} {
+      puts [format "clock_split: %s has no gap of 10 um among its loads' distances (widest %.1f um), and stays" $name [expr {$widest / double($dbu)}]]
+      continue
+    }
+    set far [lrange $ranked $cut end]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach entry $far {
+      set sum_x [expr {$sum_x + [lindex $entry 2]}]
+      set sum_y [expr {$sum_y + [lindex $entry 3]}]
+    }
+    set centre_x [expr {$sum_x / [llength $far]}]
+    set centre_y [expr {$sum_y / [llength $far]}]
+    set x [expr {($driver_x + $centre_x) / 2.0 / $dbu}]
+    set y [expr {($driver_y + $centre_y) / 2.0 / $dbu}]
+    set pins [lmap entry $far {get_pins [[[lindex $entry 1] getInst] getName]/[[[lindex $entry 1] getMTerm] getName]}]
+    set worst [tcl::mathfunc::max {*}[lmap entry $far {clock_pin_slew [get_pins [[[lindex $entry 1] getInst] getName]/[[[lindex $entry 1] getMTerm] getName]]}]]
+    set buffer [sta::sta_to_db_inst [insert_buffer -net [get_nets $name] -load_pins $pins -buffer_cell $buffer_cell \
+      -location [list $x $y] -buffer_name clock_split -net_name clock_split_net]]
+    if {$buffer eq "NULL" || [[$buffer findITerm Y] getNet] eq "NULL"} {
+      error "clock_split: no buffer was inserted on $name"
+    }
+    set new_net [[$buffer findITerm Y] getNet]
+    if {[llength [$new_net getITerms]] != [llength $far] + 1} {
+      error "clock_split: [$buffer getName] drives [expr {[llength [$new_net getITerms]] - 1}] loads, not the [llength $far] far ones of $name"
+    }
+    $new_net setSigType CLOCK
+    puts [format "clock_split: %s: %d of %d loads, %.1f to %.1f um from the driver and up to %s over %.0f ps, behind %s at (%.1f, %.1f) on %s" \
+      $name [llength $far] [llength $loads] [expr {[lindex $far 0 0] / double($dbu)}] [expr {[lindex $far end 0] / double($dbu)}] \
+      [format %.1f $worst] $limit [$buffer getName] $x $y [$new_net getName]]
+    incr split
+  }
+  return $split
+}
