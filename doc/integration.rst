@@ -10,11 +10,9 @@ are delivered with the same outline, pins, macros, power grid and clock tree:
 the engineering stepping at the base limits, and the production stepping,
 which a timing ECO repairs under 10 ps of hold uncertainty and a 90 ps
 transition limit. Only the engineering slice is signed off (see Open
-items). The figures below are those of the closed top of b02246c and its
-production top (``runs/zouk_blt_closure_eco.rst``, ``runs/zouk_blt_eco.rst``)
-with the slices of the release candidate of 20d75df
-(``runs/release_candidate.rst``), unless a figure names another build;
-release 1.0 is not declared.
+items). The figures below are those of release 1.0: the build of commit
+e0aa790 by ``make signoff`` and its ``make handoff``
+(``runs/release_1_0.rst``), unless a figure names another build.
 
 Hand-off files
 --------------
@@ -90,8 +88,8 @@ hand-off's parasitics and the slices' hand-off views, with the 5% derates
 handoff`` as ``zouk_blt_latency_CORNER.rpt`` from
 ``scripts/handoff/latency.tcl``). They include each slice's own tree from its
 Liberty view (209.8 to 297.5 ps at SS behind the slice's clock pin). Figures
-of the engineering revision, from ``make handoff`` on the closed top of
-b02246c; the production revision keeps the same tree.
+of the engineering revision (rising edges), from ``make handoff`` on the
+build of e0aa790; the production revision keeps the same tree.
 
 .. list-table::
    :header-rows: 1
@@ -100,18 +98,20 @@ b02246c; the production revision keeps the same tree.
      - ``sample_clk``
      - ``hclk``
    * - SS
-     - 517.5 to 751.7 ps
-     - 78.6 to 107.4 ps
+     - 489.9 to 670.7 ps
+     - 82.5 to 110.9 ps
    * - TT
-     - 393.6 to 545.5 ps
-     - 59.9 to 84.0 ps
+     - 372.7 to 509.3 ps
+     - 63.1 to 87.3 ps
    * - FF
-     - 324.4 to 461.2 ps
-     - 49.2 to 71.7 ps
+     - 307.2 to 421.5 ps
+     - 51.9 to 74.1 ps
 
-The earliest ``sample_clk`` arrival is at a port register of the south strip
-(``g_port[2].u_sti.skid_data[86]``) and the latest inside a slice, behind its
-clock pin (390.2 ps at SS at ``u_slice_0``) and its own tree. Balance the
+The earliest ``sample_clk`` arrival is at an output register of the south
+strip (``sto_data[295]`` at SS, ``g_port[2].u_sti.out_data[93]`` at FF) and
+the latest at SS and TT inside a slice, behind its clock pin (375.3 ps at SS
+at ``u_slice_0``) and its own tree; at FF the latest is a register of the
+south strip (``g_port[6].u_sto.out_data[128]``). Balance the
 chip's tree to the table above. The timing abstract's
 ``min_clock_tree_path`` and ``max_clock_tree_path`` of ``sample_clk`` do not
 agree with it: on the release candidate of 20d75df, 333.3 to 715.1 ps at SS, 254.0 to 298.2 ps at TT and 206.0
@@ -210,8 +210,7 @@ output's arc for late delays, and a second file per corner
 carries the model's nominal arcs. Apply the chip's own derates to its delay
 arcs, and allow for its checks carrying none (on the slice, the derates
 moved the checks by 9 to 14 ps at FF and 16 to 24 ps at SS) and for its
-outputs' early arrivals, which can lie 20% below the arc. The hand-off of
-b02246c was written before the correction.
+outputs' early arrivals, which can lie 20% below the arc.
 
 The abstract has no mode ``shift``. Shift at 10 ns with 3,000 ps budgets is
 timed with the netlist, the SPEF files and ``zouk_blt_shift.sdc``, or flat
@@ -226,8 +225,8 @@ Pin order
 east, with the slice that owns each bit, its direction, its x position at
 the pin's centre and its layer. It was written by
 ``scripts/handoff/pin_order.tcl`` from the routed top of 6de4098; the same
-script on the closed top of b02246c writes it unchanged, and ``make handoff``
-writes the same table for each revision. Every pin is on M5
+script on the closed top of b02246c and on both revisions of e0aa790 (``make
+handoff``) writes it unchanged. Every pin is on M5
 at the die's edge, 0.24 or 0.288 um from the next, on the M5 track grid.
 Slice 0 is at the west and slice 7 at the east, and slices ``2c`` and
 ``2c+1`` share the span of column ``c``. Each slice has 323 pins, in the
@@ -245,15 +244,15 @@ whole height (y = 1.07 to 330.49 um). Each net has a strap every 10.8 um,
 each ``VDD`` strap 0.096 um east of a ``VSS`` strap (59 ``VDD`` and 60
 ``VSS`` pin shapes, as the sign-off command reads them). The chip's M8
 straps must land on them.
-At the workload of the top-level testbench, the block draws 627.8 mW at TT,
-including the slices' own runs' power (``signoff run`` of the closed top of
-b02246c).
+At the workload of the top-level testbench, the block draws 627.9 mW at TT,
+including the slices' own runs' power (``signoff run`` of the top of
+e0aa790).
 
 The specification limits static IR drop to 3% a rail in all, and the
 project gives 1.5% of it to the slice and 1.5% to the top, both counted
 from the top's M7 pins. The slice reads 0.62% (``signoff run`` of the slice
-of the release candidate), and the top's grid drops 1.530% at the slices' pins and 0.440% at its own
-cells (``scripts/checks/ir_split.py``), 2.152% in all with the slice's share.
+of e0aa790), and the top's grid drops 1.530% at the slices' pins and 0.332% at its own
+cells (``scripts/checks/ir_split.py`` on the build of e0aa790), 2.152% in all with the slice's share.
 The sign-off command reads 2.94% on VDD and 3.39% on VSS, with each slice's
 current on one node (its ``tool:`` row). That leaves 0.85% of the 3% to the
 chip by the split check's figures, and none by the command's; the top's own
@@ -292,8 +291,8 @@ shifted bit.
      - 340
 
 The 34 chains hold 56,937 flops, and the scan shift simulation on the top's
-sign-off netlist shifts through all of them at their lengths (``scripts/scan_shift.sh`` on the release
-candidate).
+sign-off netlist shifts through all of them at their lengths (``scripts/scan_shift.sh`` on the build
+of e0aa790).
 
 Estimates
 ---------
@@ -311,7 +310,7 @@ Open items
 
 Only the engineering slice is signed off. These misses are listed in
 ``signoff/pending`` and under Open work in the README, with the figures of
-the closed top of b02246c and its production top.
+release 1.0 (the build of e0aa790).
 
 .. list-table::
    :header-rows: 1
@@ -321,36 +320,36 @@ the closed top of b02246c and its production top.
      - production
      - limit
    * - top setup and hold
-     - pass (+6.0 ps, +3.5 ps)
-     - pass (+9.6 ps, +2.8 ps with 10 ps of hold uncertainty)
+     - setup -1.8 ps at ``sto_last[0]``; hold +5.7 ps
+     - setup -2.6 ps at ``sto_last[0]``; hold +3.1 ps with 10 ps of hold uncertainty
      - 0
    * - top data transition, SS
      - passes
-     - 2 pins over 90 ps, worst 113.0 ps (``sto_data[615]``)
+     - 2 pins over 90 ps, worst 98.6 ps (``sto_data[615]``)
      - 120 ps, 90 ps
    * - top clock slew, TT
-     - 65.2 ps at 4 pins
-     - 65.2 ps at 4 pins
+     - 70.9 ps at 1 pin
+     - 70.9 ps at 1 pin
      - 60 ps
    * - clock pins at SS
-     - slice 1 pin (96.6 ps); the top passes (88.8 ps)
+     - slice 1 pin (96.6 ps); the top passes (86.4 ps)
      - frozen tree
      - 90 ps
    * - slice data transition, SS
      - passes
-     - 6 pins over 90 ps, worst 96.5 ps
+     - 7 pins over 90 ps, worst 96.5 ps
      - 120 ps, 90 ps
    * - IR drop, top and split
      - top 1.530% at the slices' pins (the command 3.39% with each slice lumped), 2.152% in all
      - the same grid
      - 1.5% a level, 3% in all
    * - flat timing
-     - setup -12.9 ps (SS func), hold -11.4 ps (FF)
-     - setup -10.7 ps (SS func), hold -11.4 ps (FF)
+     - passes (setup +4.7 ps at SS, hold +5.7 ps at FF)
+     - passes (setup +4.9 ps at SS, hold +3.1 ps at FF)
      - 0
    * - sample-clock skew across the hierarchy
-     - 108.6 ps at SS, 72.7 ps at FF
-     - 110.6 ps at SS, 73.1 ps at FF
+     - 124.5 ps at SS, 82.4 ps at FF
+     - 126.1 ps at SS, 82.1 ps at FF
      - 100 ps
 
 The top's figures were timed with the slices' views that ``make all``

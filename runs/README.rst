@@ -486,6 +486,33 @@ derate.
      - 0
      - 212,702
      - One make signoff from a clean checkout, commit e718998
+   * - zouk_blt
+     - ``make -j3 signoff`` of e0aa790 on the build of e718998: port budgets on sign-off's references, a split tree net, four closure rounds: ``signoff run --record``
+     - -1.8
+     - -1.8
+     - +5.7
+     - 0
+     - 0
+     - 212,702
+     - Port budgets on sign-off's reference registers, a split tree net, a fourth closure round; Release 1.0
+   * - zouk_blt
+     - a fifth closure round on that top, outside make, with the far NOR2 moved: the round's own extraction
+     - +20.4
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 212,702
+     - Port budgets on sign-off's reference registers, a split tree net, a fourth closure round
+   * - zouk_blt-prod
+     - production ECO of the top of e0aa790, two rounds: ``signoff run --record``
+     - -2.6
+     - -2.6
+     - +3.1
+     - 0
+     - 0
+     - 212,702
+     - Release 1.0
 
 The slice figures come from the RTL as synthesised at each run, which still
 changed between runs (38,672 cells in the first, 31,578 in the last). The
