@@ -169,6 +169,16 @@ if {$free_delay_cells} {
 # slew and capacitance first, then setup, then hold at both corners; no
 # buffer is removed, since the stepping only adds, resizes and moves
 remove_fillers
+# logic cells of failing paths far from all that they connect move to the
+# middle of it, without the buffers of their chains (eco/detour_cells.tcl);
+# before the incremental global route, whose estimate of a merged net then
+# stops (GRT-0703). Legalised as new cells are
+set detour_cells {}
+if {$eco_closure} {
+  source eco/detour_cells.tcl
+  set detour_cells [untangle_detours 40 $eco_setup_margin]
+  puts "eco: [dict size $detour_cells] cells far from their ends moved"
+}
 set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
 global_route -start_incremental
 source flow/common/detour.tcl
@@ -421,7 +431,7 @@ set new_cells {}
 set resized_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $start_cells $name] || [dict exists $moved_port_buffers $name]} {
+  if {![dict exists $start_cells $name] || [dict exists $moved_port_buffers $name] || [dict exists $detour_cells $name]} {
     dict set new_cells $name 1
   } elseif {[lindex [dict get $start_cells $name] 0] ne [[$inst getMaster] getName]} {
     dict set resized_cells $name 1

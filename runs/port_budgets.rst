@@ -134,9 +134,40 @@ e718998 no longer had anything under them). The own clock-pin check
 90 ps at SS, worst 86.4 ps at ``clkbuf_4_11__f_clock_gate_17/A`` (not on
 the split nets), against 12 pins and 116.2 ps on e718998.
 
+The last miss: a cell far from its ends
+---------------------------------------
+
 The path of ``sto_last[0]``: two registers of ``g_port[0].u_sto`` at y = 9
 to 16 um feed a NOR2 (``_22829_``) whose output drives the port at y = 0;
 global placement left the NOR2 in the row channel at (66.2, 165.5), and
 the wires run up the west channel and back down through 19 buffers on the
-worst path (28 on the cell's input and output wires in all). No repair of sizes or buffers can take that back; the cell
-has to move.
+worst path (28 on the cell's input and output wires in all). A one-off
+query in OpenROAD (not kept in the project) over the third round's layout
+found 206 logic cells more than 30 um outside the box of the cells that
+they reach through buffer chains, most of them inverters in the channels
+between the slices; in the fifth round below, only this one was on a path
+under the repair's setup margin.
+
+``eco/detour_cells.tcl`` (in the closure only, each round): a logic cell
+whose output's setup slack is under the repair's margin and which lies more
+than 40 um outside the box of its ends moves to their median; its chains'
+buffers go (``remove_buffers``, one name an argument, before the
+incremental global route: after it, the route estimate of a merged net
+stopped with GRT-0703), the legaliser places it as a new cell, and the
+repair buffers the new wires. Buffers next to a port, delay cells and the
+clock tree stay.
+
+Tried outside make as a fifth closure round on the top of e0aa790 (the
+commands of ``run_eco`` for one round, ``ECO_ROUND=5``, ``ECO_MODE=closure``,
+4 threads, 38 minutes beside the top's sign-off)::
+
+    far_cell: _22829_ (NOR2x2_ASAP7_75t_SL) at (66.2, 165.5), 156.5 um outside the box of its 3 ends, moves to (76.1, 8.5); 28 chain buffers go
+    far_cell: 28 of 28 chain buffers removed
+    round 5: eco: 5 cells added, 0 resized, 1 moved (largest move 157.209 um)
+    eco_final: setup WNS 20.4 ps, TNS 0.0 ps, hold WNS 5.7 ps, TNS 0.0 ps
+
+``sto_last[0]`` then reads +426.9 ps by the round's own extraction (three
+cells: the register, the NOR2, the output buffer), the worst path is an
+input into ``g_port[5].u_sti`` at +20.4 ps, and no pin is over the limit.
+The command was not run on that layout, and make has not yet built a top
+with the move in its first round; the next ``make signoff`` does.
