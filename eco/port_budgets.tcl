@@ -45,7 +45,7 @@ proc record_port_budgets {} {
 }
 
 # the clock arrival of a register's clock pin at each corner, midway
-# between early and late, as the constraints' helper measures it
+# between early and late, as the sign-off command's at_mean_arrival measures it
 proc ::port_budgets::arrival {pin clock} {
   set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
   if {![dict exists $rising $clock]} {

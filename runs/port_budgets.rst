@@ -26,7 +26,7 @@ Diagnosis
 
 The constraints reference every port budget to the register whose clock
 arrival is nearest the clock's mean (``at_mean_arrival`` of the sign-off
-command's constraint helper). The helper takes the register nearest the
+command's constraint procedures). That procedure takes the register nearest the
 mean at every corner that the session has loaded. Sign-off times one corner
 a run, with its parasitics read before the constraints; the ECO's sessions
 load SS and FF and read the constraints before the parasitics (OpenSTA
@@ -45,7 +45,7 @@ Fix
 ``eco/port_budgets.tcl``: before the constraints are read, the session
 keeps each port delay that names a reference pin; once the parasitics are
 read, it measures the register that a one-corner session would take (the
-same rule as the helper's, on the session's own extraction) and moves each
+same rule as ``at_mean_arrival``'s, on the session's own extraction) and moves each
 kept delay by the difference: max delays onto sign-off's SS register, min
 delays onto its FF register, inputs with the register and outputs against
 it. The ECO's repair session (``eco/eco.tcl``) and its route session
