@@ -169,5 +169,12 @@ commands of ``run_eco`` for one round, ``ECO_ROUND=5``, ``ECO_MODE=closure``,
 ``sto_last[0]`` then reads +426.9 ps by the round's own extraction (three
 cells: the register, the NOR2, the output buffer), the worst path is an
 input into ``g_port[5].u_sti`` at +20.4 ps, and no pin is over the limit.
-The command was not run on that layout, and make has not yet built a top
-with the move in its first round; the next ``make signoff`` does.
+``signoff run --only slack,electrical`` on that layout (a clone of 1709d16
+whose build folder held the round's database and netlist and the release
+build's slice views; the round wrote no GDS, so the configuration's GDS
+entry pointed at the release top's, which these two groups were not seen to
+read): setup +19.8 ps and hold +5.7 ps, electrical passes at every corner;
+the slack group failed only on the pending row for ``sto_last[0]``, which
+had nothing left under it. SIGNOFF FAIL for that row, and PARTIAL in scope.
+make has not yet built a top with the move in its first round; the next
+``make signoff`` does.
