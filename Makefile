@@ -17,7 +17,7 @@ global_inputs = $(common) flow/common/global.tcl flow/common/stitch.tcl flow/$(1
 resize_inputs = $(common) flow/common/resize.tcl flow/$(1)/setup.tcl $(call sdc,$(1))
 detail_inputs = $(common) flow/common/detail.tcl flow/$(1)/setup.tcl $(call sdc,$(1))
 cts_inputs = $(common) flow/common/cts.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(wildcard flow/$(1)/trunk.tcl flow/$(1)/balance.tcl flow/$(1)/slice_view.tcl) $(call sdc,$(1))
-groute_inputs = $(common) flow/common/groute.tcl flow/$(1)/setup.tcl $(call sdc,$(1))
+groute_inputs = $(common) flow/common/groute.tcl flow/$(1)/setup.tcl $(call sdc,$(1)) eco/clock_split.tcl $(wildcard flow/$(1)/groute.tcl)
 route_inputs = $(common) flow/common/route.tcl flow/$(1)/setup.tcl $(call sdc,$(1))
 closure_inputs = $(common) flow/common/closure.tcl flow/common/reroute.tcl flow/common/detour.tcl flow/$(1)/setup.tcl $(call sdc,$(1)) \
   $(if $(filter zouk_blt,$(1)),eco/extract.tcl eco/eco.tcl eco/route.tcl eco/port_budgets.tcl eco/clock_split.tcl eco/detour_cells.tcl eco/clock_balance.tcl flow/zouk_blt/slice_view.tcl)

@@ -27,7 +27,7 @@ proc is_tree_buffer {term} {
   return [regexp {^(BUF|INV|CKINV)} [[[$term getInst] getMaster] getName]]
 }
 
-proc split_slow_clock_nets {limit sink_limit buffer_cell} {
+proc split_slow_clock_nets {limit sink_limit buffer_cell {port_nets 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set slow {}
@@ -51,17 +51,51 @@ proc split_slow_clock_nets {limit sink_limit buffer_cell} {
         lappend loads $term
       }
     }
-    if {$driver eq "" || [llength [$net getBTerms]] > 0} {
+    # a clock port's net is split only where the level asks for it, and
+    # only ahead of buffers of the tree: its driver lies outside the level
+    set from_port [expr {$driver eq "" && [llength [$net getBTerms]] == 1 && $port_nets}]
+    if {($driver eq "" && !$from_port) || ($driver ne "" && [llength [$net getBTerms]] > 0)} {
       puts "clock_split: $name is driven by a port or by nothing of this level, and stays"
       continue
     }
     set kinds [lsort -unique [lmap term $loads {[[$term getInst] getMaster] getName}]]
     set leaf [expr {[llength [lsearch -all -inline -not -regexp $kinds {^(BUF|INV|CKINV)}]] > 0}]
-    if {[llength $loads] < 4} {
+    if {$from_port && [llength [lsearch -all -inline -not -regexp $kinds {^(BUF|INV|CKINV)}]] > 0} {
+      puts "clock_split: $name is a port's net with loads other than the tree's buffers ([join $kinds {, }]), and stays"
+      continue
+    }
+    if {[llength $loads] < ($from_port ? 2 : 4)} {
       puts "clock_split: $name has [llength $loads] loads ([join $kinds {, }]), and stays"
       continue
     }
-    lassign [$driver getAvgXY] found driver_x driver_y
+    if {$from_port} {
+      set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+      set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    } else {
+      lassign [$driver getAvgXY] found driver_x driver_y
+    }
+    # a port's net: each load takes a buffer of its own midway from the
+    # port, so that every branch behind the port gains one buffer and the
+    # branches keep their delays against each other
+    if {$from_port} {
+      foreach term $loads {
+        lassign [$term getAvgXY] found x y
+        set load_x [expr {($driver_x + $x) / 2.0 / $dbu}]
+        set load_y [expr {($driver_y + $y) / 2.0 / $dbu}]
+        set pin [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+        set buffer [sta::sta_to_db_inst [insert_buffer -net [get_nets $name] -load_pins [list $pin] -buffer_cell $buffer_cell \
+          -location [list $load_x $load_y] -buffer_name clock_split -net_name clock_split_net]]
+        if {$buffer eq "NULL" || [[$buffer findITerm Y] getNet] eq "NULL"} {
+          error "clock_split: no buffer was inserted on $name"
+        }
+        [[$buffer findITerm Y] getNet] setSigType CLOCK
+        puts [format "clock_split: %s: %s, %.1f um from the port, behind %s at (%.1f, %.1f)" $name [get_full_name $pin] \
+          [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}] [$buffer getName] $load_x $load_y]
+      }
+      incr split
+      continue
+    }
     set ranked {}
     foreach term $loads {
       lassign [$term getAvgXY] found x y

@@ -41,6 +41,24 @@ puts "groute: $overflow gcells with overflow"
 estimate_parasitics -global_routing
 timing_summary groute_first
 
+# a level whose flow/<level>/groute.tcl sets clock_split_limit splits its
+# clock-tree nets whose global-route estimate reads slow (eco/clock_split.tcl):
+# the tree's wires lie on their real layers from here on, which the placement
+# estimate of the tree stage does not show
+if {[file exists flow/$level/groute.tcl]} {
+  source flow/$level/groute.tcl
+}
+if {[info exists clock_split_limit] && $overflow == 0} {
+  source eco/clock_split.tcl
+  global_route -start_incremental
+  set split [split_slow_clock_nets $clock_split_limit $clock_split_limit [cell_name BUFx12f] [expr {[info exists clock_split_ports] && $clock_split_ports}]]
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/groute_split.congestion.rpt
+  puts "groute: $split clock nets split, [overflow_count $reports/groute_split.congestion.rpt] gcells with overflow after"
+  estimate_parasitics -global_routing
+  timing_summary groute_split
+}
+
 # repair again on the routed estimates, where the clock wires lie on their
 # real layers: the placement estimate puts them on M5, and the routed slice's
 # hold came out about 200 ps worse than hold repair had left it; only the
