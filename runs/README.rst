@@ -549,6 +549,60 @@ derate.
      -
      - 212,702
      - IR drop of the top at the slices' pins
+   * - blt_slice
+     - ``make -j3 signoff`` of 95538e6 from an empty build folder: ``signoff run --record``
+     - +26.5
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 21,069
+     - Make signoff of 95538e6 from an empty build folder: the new grid and the clock balance
+   * - zouk_blt
+     - the same build: four closure rounds on the grid with the second M6 pair, clock balance on each round's extraction: ``signoff run --record``
+     - +8.3
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 212,702
+     - Make signoff of 95538e6 from an empty build folder: the new grid and the clock balance
+   * - zouk_blt-prod
+     - production ECO of that top, two rounds: ``signoff run --record``
+     - +10.1
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 212,702
+     - Make signoff of 95538e6 from an empty build folder: the new grid and the clock balance
+   * - blt_slice
+     - slice of 95538e6 from its tree stage, leaf net split at global route (v1, 4 and 8 threads), through closure round 1
+     - +43.3
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 21,069
+     - The slice's slow clock pins: three splits of its tree nets at global route
+   * - blt_slice
+     - the same, with the port's net split in front of the root (v2); closure round rejected, 154 router violations
+     - +42.5
+     - 0
+     - +6.0
+     - 0
+     -
+     - 21,069
+     - The slice's slow clock pins: three splits of its tree nets at global route
+   * - blt_slice
+     - the same, with a buffer in front of each of the port's loads (v5); closure round rejected, 71 router violations
+     - +38.1
+     - 0
+     - +2.4
+     - 0
+     -
+     - 21,069
+     - The slice's slow clock pins: three splits of its tree nets at global route
 
 The slice figures come from the RTL as synthesised at each run, which still
 changed between runs (38,672 cells in the first, 31,578 in the last). The

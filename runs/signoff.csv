@@ -31,31 +31,31 @@ blt_slice-prod,timed_endpoints,27780
 blt_slice-prod,wire_length_um,324442
 zouk_blt,bench_latency_cycles,8
 zouk_blt,bench_well_frames_per_cycle,1
-zouk_blt,cell_area_um2,6005.04
+zouk_blt,cell_area_um2,6014.4
 zouk_blt,core_area_um2,210605
 zouk_blt,die_area_um2,212702
 zouk_blt,excepted_endpoints,1408
 zouk_blt,exceptions,10
-zouk_blt,hold_slack_ns,0.005191
+zouk_blt,hold_slack_ns,0.005168
 zouk_blt,max_delays_ns,28.834
 zouk_blt,period_ns,1.111
-zouk_blt,power_mw,627.927
-zouk_blt,setup_slack_ns,0.011526
+zouk_blt,power_mw,628.05
+zouk_blt,setup_slack_ns,0.008344
 zouk_blt,synth_cells,18287
 zouk_blt,timed_endpoints,30210
-zouk_blt,wire_length_um,722591
+zouk_blt,wire_length_um,724024
 zouk_blt-prod,bench_latency_cycles,8
 zouk_blt-prod,bench_well_frames_per_cycle,1
-zouk_blt-prod,cell_area_um2,6009.18
+zouk_blt-prod,cell_area_um2,6023.55
 zouk_blt-prod,core_area_um2,210605
 zouk_blt-prod,die_area_um2,212702
 zouk_blt-prod,excepted_endpoints,1408
 zouk_blt-prod,exceptions,10
-zouk_blt-prod,hold_slack_ns,0.003038
+zouk_blt-prod,hold_slack_ns,0.003012
 zouk_blt-prod,max_delays_ns,28.834
 zouk_blt-prod,period_ns,1.111
-zouk_blt-prod,power_mw,628.098
-zouk_blt-prod,setup_slack_ns,0.014276
+zouk_blt-prod,power_mw,628.246
+zouk_blt-prod,setup_slack_ns,0.010094
 zouk_blt-prod,synth_cells,18287
 zouk_blt-prod,timed_endpoints,30210
-zouk_blt-prod,wire_length_um,722739
+zouk_blt-prod,wire_length_um,724601
