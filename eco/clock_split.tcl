@@ -157,3 +157,62 @@ proc split_slow_clock_nets {limit sink_limit buffer_cell {port_nets 0}} {
   }
   return $split
 }
+
+# A clock port's net runs from the port to the buffers of the tree that it
+# drives, behind the driver that the constraints give the port, and the
+# tree builder places the root buffer at the tree's centre. On the slice of
+# 95538e6 the root clkbuf_0_sample_clk stood at (59.9, 65.7), 101 um from
+# the port at (81.5, 145.0) on the north edge, and its input read 88.9 ps
+# at SS behind the constraints' BUFx4 (90.2 ps once a leaf net was split),
+# against the production stepping's 90 ps; that wire's resistance sets the
+# slew, which a stronger driver does not mend. Each tree buffer on a clock
+# port's net farther than the distance from the port (Manhattan, at its
+# input pin) moves across the port's edge towards it until it is at that
+# distance; its own loads then lie further off, behind its stronger drive.
+proc move_clock_roots_toward_ports {distance} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set moved 0
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      if {[llength [get_ports -quiet [get_full_name $source]]] == 0} {
+        continue
+      }
+      set bterm [$block findBTerm [get_full_name $source]]
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      # the edge that the port lies on sets the axis to move along
+      set to_edge [dict create \
+        south [expr {$port_y - [$die yMin]}] north [expr {[$die yMax] - $port_y}] \
+        west [expr {$port_x - [$die xMin]}] east [expr {[$die xMax] - $port_x}]]
+      set edge [lindex [lsort -stride 2 -index 1 -integer $to_edge] 0]
+      foreach term [[$bterm getNet] getITerms] {
+        if {![$term isInputSignal] || ![is_tree_buffer $term]} {
+          continue
+        }
+        lassign [$term getAvgXY] found x y
+        set far [expr {abs($x - $port_x) + abs($y - $port_y) - $distance * $dbu}]
+        if {$far <= 0} {
+          continue
+        }
+        set inst [$term getInst]
+        lassign [$inst getLocation] inst_x inst_y
+        if {$edge in {north south}} {
+          set step [expr {int(min($far, abs($y - $port_y))) * ($port_y > $y ? 1 : -1)}]
+          $inst setLocation $inst_x [expr {$inst_y + $step}]
+        } else {
+          set step [expr {int(min($far, abs($x - $port_x))) * ($port_x > $x ? 1 : -1)}]
+          $inst setLocation [expr {$inst_x + $step}] $inst_y
+        }
+        $inst setPlacementStatus PLACED
+        puts [format "clock_root: %s on %s, %.1f um from the port on the %s edge, moves %.1f um towards it" \
+          [$inst getName] [get_full_name $source] [expr {abs($x - $port_x) / double($dbu) + abs($y - $port_y) / double($dbu)}] \
+          $edge [expr {abs($step) / double($dbu)}]]
+        incr moved
+      }
+    }
+  }
+  return $moved
+}

@@ -584,7 +584,7 @@ derate.
      - 0
      - 0
      - 21,069
-     - The slice's slow clock pins: three splits of its tree nets at global route
+     - The slice's slow clock pins: splits of its tree nets and a root buffer moved towards the clock port
    * - blt_slice
      - the same, with the port's net split in front of the root (v2); closure round rejected, 154 router violations
      - +42.5
@@ -593,7 +593,7 @@ derate.
      - 0
      -
      - 21,069
-     - The slice's slow clock pins: three splits of its tree nets at global route
+     - The slice's slow clock pins: splits of its tree nets and a root buffer moved towards the clock port
    * - blt_slice
      - the same, with a buffer in front of each of the port's loads (v5); closure round rejected, 71 router violations
      - +38.1
@@ -602,7 +602,16 @@ derate.
      - 0
      -
      - 21,069
-     - The slice's slow clock pins: three splits of its tree nets at global route
+     - The slice's slow clock pins: splits of its tree nets and a root buffer moved towards the clock port
+   * - blt_slice
+     - the same, with the root buffer moved towards the clock port and v1's split, through closure round 1
+     - +37.5
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 21,069
+     - The slice's slow clock pins: splits of its tree nets and a root buffer moved towards the clock port
 
 The slice figures come from the RTL as synthesised at each run, which still
 changed between runs (38,672 cells in the first, 31,578 in the last). The

@@ -1,5 +1,5 @@
-The slice's slow clock pins: three splits of its tree nets at global route
-==========================================================================
+The slice's slow clock pins: splits of its tree nets and a root buffer moved towards the clock port
+===================================================================================================
 
 The target
 ----------
@@ -76,9 +76,18 @@ was made on these layouts.
      - not counted
      - extracted +38.1 / +2.4 ps with 10 misses; round 1 left 71 router violations after three passes and was not kept; final layout = routed, 10 misses
      - 84.1 ps leaf_21, then 73.2 ps; root input under 69.5 ps
+   * - root move with v1's leaf split (committed after the build of af2c58c)
+     - the root ``clkbuf_0_sample_clk`` moved 26.0 um north, from 101.0 to 75 um of the port (``move_clock_roots_toward_ports``), then v1's split
+     - +31.5 / +3.2 ps
+     - 17
+     - extracted +39.7 / +1.5 ps with 10 misses; round 1 kept (+37.5 / +8.9 ps), 0 router violations, 0 misses
+     - **81.3 ps** leaf_21 (``PASS clock_slew``), root input under 71.7 ps
 
 v1 also raised the slice's hold-buffer share from 5.18% to 5.51% (the
-limit is 8%) and left SLVT at 10.1%.
+limit is 8%) and left SLVT at 10.1%; the root move gave 5.74% (3,347
+buffers) and SLVT 10.1%. The root move was first tried with the root placed
+at (60.0, 90.0) by hand: the same closure, 81.9 ps worst, 73.9 ps at the
+root's input; the committed script placed it at (59.9, 91.7) by its rule.
 
 Diagnosis of the attempts
 -------------------------
@@ -101,17 +110,35 @@ round 2: setup 43.3 ps, hold 4.8 ps``; v5: setup 37.3, hold 9.1 ps), and the
 loop then ended and kept the routed layout with its 10 misses, instead of
 routing that round's layout again. The flow is unchanged in this respect.
 
+The root move
+-------------
+
+The port's net is slow by the resistance of its 101 um of wire behind the
+constraints' BUFx4_R, which a stronger port driver would not mend; the
+tree builder put the root at the tree's centre, between its two children
+at (51.2, 86.5) and (52.1, 42.3). Moved 26 um towards the port on the north
+edge, the root drives its children over about 17 and 61 um instead of 29
+and 31 um, behind its own BUFx12f; the port's net shrinks to 75 um. At
+global route the root's input read 90.8 ps in the estimate, against
+116.5 ps without the move, and the routed 73.9 ps or less. The global
+route's hold repair needed 17 buffers, against 640 with v1 alone.
+
 What was kept, and what limits it
 ---------------------------------
 
-v1 is committed (``flow/blt_slice/groute.tcl`` sets ``clock_split_limit``
-to 100 ps and leaves ``clock_split_ports`` at 0). Its best figure is the
-root input's 90.2 ps against 90 ps. What limits it: the 101 um of the port's
-net behind the BUFx4_R port driver, which the tree builder sets by placing
-the root at the tree's centre; splitting that net cured the slew in v5 but
-its closure could not route the round that repaired the rest. The other
-course, a root placed nearer the port before the tree is built, was not
-tried. The port driver stays BUFx4_R in the constraints, as the
+v1 is in the build of af2c58c (``flow/blt_slice/groute.tcl`` sets
+``clock_split_limit`` to 100 ps and leaves ``clock_split_ports`` at 0),
+whose slice reads 90.2 ps at the root's input in sign-off's parasitics,
+over by 0.2 ps. The root move is committed after that build
+(``clock_root_distance`` of 75 um in ``flow/blt_slice/groute.tcl``) and
+passes the check outside make. ``signoff run signoff/blt_slice.toml`` on
+that layout, outside make (its own folder, 4 jobs), read::
+
+   SIGNOFF PASS blt_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with setup +31.5 ps at SS, hold +8.9 ps at FF, IR 0.62% and a clock skew
+of 67.4 ps. No ``make signoff`` has built it, and the top has not been
+built on that slice. The port driver stays BUFx4_R in the constraints, as the
 architecture names it, although the top drives each slice's clock pin with
 a BUFx12f of its own. A non-default rule of wider M4 on the port's net was
 not possible: the kit's M4 width table allows 0.024 um and then 0.12 um

@@ -16,3 +16,9 @@ set clock_split_limit 100
 # three passes did not clear, so that the closure kept the routed layout
 # with 10 slew and capacitance misses (runs/blt_slice_clock_split.rst)
 set clock_split_ports 0
+# The root buffer clkbuf_0_sample_clk, 101 um from the clock port, moves to
+# within this distance of it, across the port's north edge, ahead of the
+# split above. Tried on the slice of 95538e6 with the root at (60.0, 90.0):
+# its input read 73.9 ps at SS on the own extraction, the slice's worst
+# clock pin 81.9 ps (runs/blt_slice_clock_split.rst).
+set clock_root_distance 75

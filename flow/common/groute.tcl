@@ -48,6 +48,18 @@ timing_summary groute_first
 if {[file exists flow/$level/groute.tcl]} {
   source flow/$level/groute.tcl
 }
+# and a level that sets clock_root_distance first moves the tree buffers
+# on its clock ports' nets to within that distance of their port
+if {[info exists clock_root_distance] && $overflow == 0} {
+  source eco/clock_split.tcl
+  global_route -start_incremental
+  set moved [move_clock_roots_toward_ports $clock_root_distance]
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/groute_root.congestion.rpt
+  puts "groute: $moved clock root buffers moved, [overflow_count $reports/groute_root.congestion.rpt] gcells with overflow after"
+  estimate_parasitics -global_routing
+  timing_summary groute_root
+}
 if {[info exists clock_split_limit] && $overflow == 0} {
   source eco/clock_split.tcl
   global_route -start_incremental
