@@ -612,6 +612,42 @@ derate.
      - 0
      - 21,069
      - The slice's slow clock pins: splits of its tree nets and a root buffer moved towards the clock port
+   * - blt_slice
+     - ``make -j3 signoff`` of af2c58c from an empty build folder, leaf net split at global route: ``signoff run --record``
+     - +32.1
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 21,069
+     - Make signoff of af2c58c from an empty build folder: the slice's split clock net, and three new misses at the top
+   * - blt_slice-prod
+     - production ECO of that slice, two rounds: ``signoff run --record``
+     - +31.5
+     - 0
+     - +4.7
+     - 0
+     - 1
+     - 21,069
+     - Make signoff of af2c58c from an empty build folder: the slice's split clock net, and three new misses at the top
+   * - zouk_blt
+     - the same build: four closure rounds: ``signoff run --record``
+     - -3.0
+     - -3.0
+     - +4.9
+     - 0
+     - 0
+     - 212,702
+     - Make signoff of af2c58c from an empty build folder: the slice's split clock net, and three new misses at the top
+   * - zouk_blt-prod
+     - production ECO of that top, two rounds: ``signoff run --record``
+     - -1.3
+     - -1.3
+     - +3.2
+     - 0
+     - 0
+     - 212,702
+     - Make signoff of af2c58c from an empty build folder: the slice's split clock net, and three new misses at the top
 
 The slice figures come from the RTL as synthesised at each run, which still
 changed between runs (38,672 cells in the first, 31,578 in the last). The
@@ -627,5 +663,5 @@ build of commit 9169368 at 8 threads (``build/blt_slice/detail.log``: ``setup WN
 
 The rows of this series' last runs: slack from the routed stage's extraction
 (``extracted:`` in ``build/LEVEL/closure.log``) or from ``signoff run`` where
-the stage says so; the two signoff rows are the runs recorded in
-``runs/signoff.csv``. Overflow is the global route's count of gcells.
+the stage says so; the signoff rows of af2c58c are the runs recorded in
+``runs/signoff.csv`` (earlier builds' records are in its history). Overflow is the global route's count of gcells.

@@ -138,7 +138,19 @@ that layout, outside make (its own folder, 4 jobs), read::
 
 with setup +31.5 ps at SS, hold +8.9 ps at FF, IR 0.62% and a clock skew
 of 67.4 ps. No ``make signoff`` has built it, and the top has not been
-built on that slice. The port driver stays BUFx4_R in the constraints, as the
+built on that slice. The production ECO of that slice, outside make
+(``make build/blt_slice_prod/final.gds`` and ``signoff run
+signoff/blt_slice_prod.toml``, 4 threads), routed both rounds with 0
+router violations and read::
+
+   SIGNOFF OPEN blt_slice-prod (not signed off): 29 passed; open: electrical
+
+with 3 data pins over 90 ps at SS (worst ``hold12888/A`` 92.7 ps, then
+``_38462_/C`` 91.3 ps), no clock pin among them, setup +30.1 ps and hold
++3.9 ps at FF with the stepping's 10 ps of hold uncertainty; SLVT 10.1%,
+hold buffers 5.74%. The production slice of the ``make signoff`` of
+af2c58c had 6 pins over and a spacing violation
+(``runs/signoff_slice_split.rst``). The port driver stays BUFx4_R in the constraints, as the
 architecture names it, although the top drives each slice's clock pin with
 a BUFx12f of its own. A non-default rule of wider M4 on the port's net was
 not possible: the kit's M4 width table allows 0.024 um and then 0.12 um
