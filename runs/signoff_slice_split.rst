@@ -140,7 +140,7 @@ of a kind seen before:
   loads 77 um beyond the widest gap (among them ``sto_data[260]``), and the closure splits a leaf net only for at most four far
   registers, so it stayed; its far pins read 73.3 ps at TT.
 
-The fallback of 0870a7d was taken 60 times in the top's first round
+The fallback of 0870a7d was taken 72 times in the top's first round (6 in its second)
 (mostly input and wire buffers that took SLVT in their own place), which
 raised the top's SLVT share from 5.5% to 6.3%.
 
