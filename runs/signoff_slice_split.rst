@@ -141,8 +141,8 @@ of a kind seen before:
   registers, so it stayed; its far pins read 73.3 ps at TT.
 
 The fallback of 0870a7d was taken 72 times in the top's first round (6 in its second)
-(mostly input and wire buffers that took SLVT in their own place), which
-raised the top's SLVT share from 5.5% to 6.3%.
+(mostly input and wire buffers that took SLVT in their own place), and
+the top's SLVT share rose from 5.5% to 6.3%.
 
 The production slice's ECO left 5 router violations after its marker
 passes in its second round (12 in its first), on the new slice's layout;
