@@ -240,6 +240,64 @@ if {$eco_closure} {
   puts "eco: [split_slow_clock_nets 90 62 [cell_name BUFx12f]] clock nets split"
 }
 
+# the port or cell pin that a timing report names, or ""
+proc report_pin {block pin} {
+  set split [string last / $pin]
+  if {$split < 0} {
+    set bterm [$block findBTerm $pin]
+    if {$bterm eq "NULL"} {
+      puts "eco: no port for $pin"
+      return ""
+    }
+    return $bterm
+  }
+  set inst_name [string range $pin 0 [expr {$split - 1}]]
+  set term_name [string range $pin [expr {$split + 1}] end]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    puts "eco: no instance for $pin"
+    return ""
+  }
+  set term [$inst findITerm $term_name]
+  return [expr {$term eq "NULL" ? "" : $term}]
+}
+# the signal nets of this level with a pin over the slew or capacitance
+# limit on the extraction, by the timer's report; every other signal net is
+# set dont_touch, and the list of those is returned
+proc keep_clean_nets {} {
+  set block [ord::get_db_block]
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [utl::teeStringEnd]
+  set violating {}
+  set parsed 0
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line match pin]} continue
+    incr parsed
+    set term [report_pin $block $pin]
+    set net [expr {$term eq "" ? "NULL" : [$term getNet]}]
+    if {$net eq "NULL"} {
+      error "eco: no net for the violating pin $pin"
+    }
+    dict set violating [$net getName] 1
+  }
+  if {$parsed != [regexp -all {\(VIOLATED\)} $text]} {
+    error "eco: [regexp -all {\(VIOLATED\)} $text] violations reported, $parsed parsed"
+  }
+  set kept {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+    if {[dict exists $violating [$net getName]]} continue
+    $net setDoNotTouch 1
+    lappend kept $net
+  }
+  puts "eco: [dict size $violating] nets with pins over the electrical limits on the extraction"
+  return $kept
+}
+
 set_dont_use $delay_cells
 if {$wire_buffer_barred ne {}} {
   set_dont_use $wire_buffer_barred
@@ -247,7 +305,25 @@ if {$wire_buffer_barred ne {}} {
 if {$register_cells ne {}} {
   set_dont_use $register_cells
 }
+# the engineering top's closure: repair_design judges nets by its own
+# estimate, and on the top of af2c58c it buffered 1,443 nets in the first
+# round, among them the last wire of scan_in[4] to u_slice_1/scan_in[0],
+# which read 83.9 ps at SS on extraction against the closure's 90 ps (setup
+# +35.0 ps before the round, -25.6 ps after its two new BUFx4f cells). Nets
+# whose pins all meet the limits on the extraction are kept from it
+# (dont_touch) while it runs: tried on that top (with the leaf split taking
+# up to eight far registers), the first round then
+# buffered 1,044 nets and ended at -16.6 ps of setup (-25.6 ps before), with
+# the scan port's path at +37.2 ps
+set kept_nets {}
+if {$eco_closure} {
+  set kept_nets [keep_clean_nets]
+  puts "eco: [llength $kept_nets] nets that meet the electrical limits on the extraction kept from repair_design"
+}
 repair_design -slew_margin $eco_slew_margin -cap_margin 10
+foreach net $kept_nets {
+  $net setDoNotTouch 0
+}
 if {$free_delay_cells} {
   unset_dont_use $delay_cells
 }
@@ -366,35 +442,20 @@ proc net_driver {net} {
 # the cell that drives a pin named in a slew report: the pin's own cell for
 # an output, the driver of its net for an input or a port
 proc pin_driver {block pin} {
-  set split [string last / $pin]
-  if {$split < 0} {
-    set bterm [$block findBTerm $pin]
-    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-      puts "eco: no port for $pin"
-      return ""
-    }
-    return [net_driver [$bterm getNet]]
-  }
-  set inst_name [string range $pin 0 [expr {$split - 1}]]
-  set term_name [string range $pin [expr {$split + 1}] end]
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
-  }
-  if {$inst eq "NULL"} {
-    puts "eco: no instance for $pin"
+  set term [report_pin $block $pin]
+  if {$term eq "" || [$term getNet] eq "NULL"} {
     return ""
   }
-  set term [$inst findITerm $term_name]
-  if {$term eq "NULL" || [$term getNet] eq "NULL"} {
-    return ""
+  if {[string match *BTerm* $term]} {
+    return [net_driver [$term getNet]]
   }
   if {[$term isOutputSignal]} {
-    return $inst
+    return [$term getInst]
   }
   return [net_driver [$term getNet]]
 }
 proc upsize_slow_drivers {tree_cells} {
+  global upsized_drivers
   set block [ord::get_db_block]
   set resized 0
   for {set round 1} {$round <= 4} {incr round} {
@@ -410,6 +471,7 @@ proc upsize_slow_drivers {tree_cells} {
       set stronger [stronger_master [[$driver getMaster] getName]]
       if {$stronger eq {}} continue
       $driver swapMaster [[ord::get_db] findMaster $stronger]
+      dict set upsized_drivers $name 1
       incr count
     }
     puts "eco: round $round of the drivers' sizes: $count drivers stronger"
@@ -418,6 +480,7 @@ proc upsize_slow_drivers {tree_cells} {
   }
   return $resized
 }
+set upsized_drivers {}
 upsize_slow_drivers $frozen_tree_cells
 
 set block [ord::get_db_block]
@@ -555,6 +618,12 @@ proc same_footprint_faster {master} {
   }
   return $name
 }
+# in the engineering top's closure, a driver sized up for its slow pins
+# that finds no room takes its old size back and a buffer beside it, which
+# drives its loads: on the top of af2c58c the NAND2x1 _16081_ drove 9.9 fF
+# (one OA21x2 input 21 um away) at 122.7 ps at SS, and found no room as a
+# NAND2x2 in three rounds, the last two already at SLVT
+set isolated_drivers {}
 for {set attempt 1} {$attempt <= 30} {incr attempt} {
   # a failed legalisation may leave cells moved or flipped. The orientation
   # goes first: set after the place, it moves a cell's origin, and a scan
@@ -571,6 +640,10 @@ for {set attempt 1} {$attempt <= 30} {incr attempt} {
     set inst [$block findInst $name]
     lassign [dict get $start_cells $name] master x y orient
     set faster [same_footprint_faster $master]
+    if {$eco_closure && [dict exists $upsized_drivers $name]} {
+      set faster {}
+      dict set isolated_drivers $name 1
+    }
     if {$faster ne {} && $faster ne [[$inst getMaster] getName]} {
       puts "eco: $name finds no room as [[$inst getMaster] getName] within the move limit, and takes $faster in its own place"
       $inst swapMaster [[ord::get_db] findMaster $faster]
@@ -587,6 +660,39 @@ for {set attempt 1} {$attempt <= 30} {incr attempt} {
 }
 if {$unplaced ne {}} {
   error "eco: resized cells found no room: $unplaced"
+}
+set isolating_buffers {}
+set dbu [$block getDbUnitsPerMicron]
+dict for {name _} $isolated_drivers {
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x y
+  foreach term [$inst getITerms] {
+    if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
+    set net [$term getNet]
+    set loads {}
+    foreach other [$net getITerms] {
+      if {[$other isInputSignal]} {
+        lappend loads [get_pins [[$other getInst] getName]/[[$other getMTerm] getName]]
+      }
+    }
+    if {$loads eq {} || [llength [$net getBTerms]] > 0} {
+      puts "eco: [$net getName] of $name drives no cell pin only, and takes no buffer"
+      continue
+    }
+    set buffer [sta::sta_to_db_inst [insert_buffer -net [get_nets [$net getName]] -load_pins $loads -buffer_cell [cell_name BUFx6f] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name slew_split -net_name slew_split_net]]
+    if {$buffer eq "NULL"} {
+      error "eco: no buffer was inserted behind $name"
+    }
+    dict set isolating_buffers [$buffer getName] 1
+    puts "eco: $name drives [llength $loads] loads through [$buffer getName] ([[$buffer getMaster] getName]) beside it"
+  }
+}
+if {[dict size $isolating_buffers] > 0} {
+  set unplaced [legalise $isolating_buffers]
+  if {$unplaced ne {}} {
+    error "eco: buffers beside drivers found no room: $unplaced"
+  }
 }
 
 # what the repair touched: counts for the log, and the cells and nets that
