@@ -9,15 +9,20 @@
 # A net whose loads are all buffers or inverters of the tree is split where
 # a load reads over the first limit. A leaf net is split only where its
 # registers or clock gates read over the second limit and at most four of
-# them lie beyond a gap of 20 um, since a leaf net's registers would
-# otherwise change their clock arrival one by one: on the top of e0aa790
-# the output registers sto_data[256] to [263] stood some 90 um west of the
-# rest of their leaf nets (clknet_4_4_0_clock_gate_36 and its neighbours,
-# one to three of them on each), and sto_data[258]'s clock pin read 76.0 ps
-# at SS and 70.9 ps at TT, against the command's clock slew limit of 60 ps
-# at TT; clock pins of registers read 1.05 to 1.12 times slower at SS than
-# at TT there. The production stepping's tree is frozen, so this runs only
-# in the engineering top's closure.
+# them (or the number given) lie beyond a gap of 20 um, since a leaf net's
+# registers would otherwise change their clock arrival one by one: on the
+# top of e0aa790 the output registers sto_data[256] to [263] stood some
+# 90 um west of the rest of their leaf nets (clknet_4_4_0_clock_gate_36 and
+# its neighbours, one to three of them on each), and sto_data[258]'s clock
+# pin read 76.0 ps at SS and 70.9 ps at TT, against the command's clock
+# slew limit of 60 ps at TT; clock pins of registers read 1.05 to 1.12
+# times slower at SS than at TT there. The production stepping's tree is
+# frozen, so this runs in the engineering top's closure and at the slice's
+# global route (flow/blt_slice/groute.tcl). The top's closure allows eight:
+# on the top of af2c58c, clknet_4_8_0_clock_gate_34 kept five registers
+# 77 um beyond its widest gap, and sto_data[260]'s clock pin read 73.3 ps at
+# TT at sign-off; the closure's timing repair runs after the split, in the
+# same round.
 
 proc clock_pin_slew {pin} {
   return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
@@ -27,7 +32,7 @@ proc is_tree_buffer {term} {
   return [regexp {^(BUF|INV|CKINV)} [[[$term getInst] getMaster] getName]]
 }
 
-proc split_slow_clock_nets {limit sink_limit buffer_cell {port_nets 0}} {
+proc split_slow_clock_nets {limit sink_limit buffer_cell {port_nets 0} {far_limit 4}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set slow {}
@@ -122,9 +127,9 @@ proc split_slow_clock_nets {limit sink_limit buffer_cell {port_nets 0}} {
     if {$leaf} {
       set far_kinds [lsort -unique [lmap entry $far {[[[lindex $entry 1] getInst] getMaster] getName}]]
       set far_slow [lmap entry $far {expr {[clock_pin_slew [get_pins [[[lindex $entry 1] getInst] getName]/[[[lindex $entry 1] getMTerm] getName]]] > $sink_limit ? 1 : [continue]}}]
-      if {[llength $far] > 4 || [llength $far_slow] == 0 || [llength [lsearch -all -inline -regexp $far_kinds {^(BUF|INV|CKINV)}]] > 0} {
-        puts [format "clock_split: %s is a leaf net whose %d loads beyond its widest gap (%.1f um) are not up to four slow registers or clock gates, and stays" \
-          $name [llength $far] [expr {$widest / double($dbu)}]]
+      if {[llength $far] > $far_limit || [llength $far_slow] == 0 || [llength [lsearch -all -inline -regexp $far_kinds {^(BUF|INV|CKINV)}]] > 0} {
+        puts [format "clock_split: %s is a leaf net whose %d loads beyond its widest gap (%.1f um) are not up to %d slow registers or clock gates, and stays" \
+          $name [llength $far] [expr {$widest / double($dbu)}] $far_limit]
         continue
       }
     }

@@ -237,7 +237,7 @@ if {$eco_closure} {
 # buffer in front of those loads (eco/clock_split.tcl)
 if {$eco_closure} {
   source eco/clock_split.tcl
-  puts "eco: [split_slow_clock_nets 90 62 [cell_name BUFx12f]] clock nets split"
+  puts "eco: [split_slow_clock_nets 90 62 [cell_name BUFx12f] 0 8] clock nets split"
 }
 
 # the port or cell pin that a timing report names, or ""
