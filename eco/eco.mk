@@ -48,8 +48,12 @@ define run_eco
 	echo "eco $$(( $$(date +%s) - start )) s at $(THREADS) threads, $(4) rounds" >> $(2)/times.txt
 endef
 
+# the production slice takes a third round: on the slice of 07b0658 the
+# second round's routes left 3 pins over 90 ps at SS (hold12888/A at
+# 92.7 ps, behind a scan flop), which a third round, with a buffer beside a
+# register that drives a slow pin, took to none (runs/blt_slice_eco_rounds.rst)
 $(eco_slice)/final.odb: build/blt_slice/final.odb $(call eco_inputs,blt_slice)
-	$(call run_eco,blt_slice,$(eco_slice),ECO_SDC=constraints/blt_slice_prod.sdc,2)
+	$(call run_eco,blt_slice,$(eco_slice),ECO_SDC=constraints/blt_slice_prod.sdc,3)
 
 # the top's database holds the engineering slice's abstract, so the
 # production slice must keep that abstract exactly

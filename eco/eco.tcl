@@ -455,7 +455,7 @@ proc pin_driver {block pin} {
   return [net_driver [$term getNet]]
 }
 proc upsize_slow_drivers {tree_cells} {
-  global upsized_drivers
+  global upsized_drivers register_drivers
   set block [ord::get_db_block]
   set resized 0
   for {set round 1} {$round <= 4} {incr round} {
@@ -463,7 +463,11 @@ proc upsize_slow_drivers {tree_cells} {
     foreach pin [slew_violators] {
       set driver [pin_driver $block $pin]
       if {$driver eq "" || [dict exists $tree_cells [$driver getName]]} continue
-      if {[[$driver getMaster] isSequential] || [[$driver getMaster] isBlock]} continue
+      if {[[$driver getMaster] isBlock]} continue
+      if {[[$driver getMaster] isSequential]} {
+        dict set register_drivers [$driver getName] 1
+        continue
+      }
       dict set drivers [$driver getName] $driver
     }
     set count 0
@@ -481,6 +485,7 @@ proc upsize_slow_drivers {tree_cells} {
   return $resized
 }
 set upsized_drivers {}
+set register_drivers {}
 upsize_slow_drivers $frozen_tree_cells
 
 set block [ord::get_db_block]
@@ -622,8 +627,12 @@ proc same_footprint_faster {master} {
 # that finds no room takes its old size back and a buffer beside it, which
 # drives its loads: on the top of af2c58c the NAND2x1 _16081_ drove 9.9 fF
 # (one OA21x2 input 21 um away) at 122.7 ps at SS, and found no room as a
-# NAND2x2 in three rounds, the last two already at SLVT
-set isolated_drivers {}
+# NAND2x2 in three rounds, the last two already at SLVT. A register that
+# drives a slow pin keeps its size (its clock pin is on the tree), and takes
+# such a buffer at both levels and in both steppings: on the production
+# slice of 07b0658 the scan flop u_swapper.in_beat[64] (SDFHx3) drove
+# hold12888/A at 92.7 ps at SS after a third round
+set isolated_drivers $register_drivers
 for {set attempt 1} {$attempt <= 30} {incr attempt} {
   # a failed legalisation may leave cells moved or flipped. The orientation
   # goes first: set after the place, it moves a cell's origin, and a scan
