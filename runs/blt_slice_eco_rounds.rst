@@ -11,8 +11,8 @@ production slice of the make signoff of 07b0658 (two ECO rounds, as
    SIGNOFF OPEN blt_slice-prod (not signed off): 28 passed; open: electrical; ...
      fail slew/func/SS: 3 pins over; worst hold12888/A 0.09271 ns (at most 0.09), _38462_/C 0.09132 ns (at most 0.09)
 
-the same three pins as the production ECO of db342ab's slice tried outside
-make (``runs/blt_slice_clock_split.rst``).
+three pins and the same worst one as the production ECO of db342ab's slice
+tried outside make (``runs/blt_slice_clock_split.rst``).
 
 Diagnosis
 ---------
