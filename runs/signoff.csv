@@ -1,61 +1,61 @@
 name,figure,value
 blt_slice,bench_latency_cycles,8
 blt_slice,bench_well_frames_per_cycle,1
-blt_slice,cell_area_um2,5890.15
+blt_slice,cell_area_um2,5903.95
 blt_slice,core_area_um2,20446.7
 blt_slice,die_area_um2,21069.1
 blt_slice,excepted_endpoints,8
 blt_slice,exceptions,3
-blt_slice,hold_slack_ns,0.009506
+blt_slice,hold_slack_ns,0.008893
 blt_slice,max_delays_ns,11.111
 blt_slice,period_ns,1.111
-blt_slice,power_mw,76.1694
-blt_slice,setup_slack_ns,0.032109
+blt_slice,power_mw,76.1685
+blt_slice,setup_slack_ns,0.031507
 blt_slice,synth_cells,31555
 blt_slice,timed_endpoints,27780
-blt_slice,wire_length_um,324566
+blt_slice,wire_length_um,324653
 blt_slice-prod,bench_latency_cycles,8
 blt_slice-prod,bench_well_frames_per_cycle,1
-blt_slice-prod,cell_area_um2,5906.39
+blt_slice-prod,cell_area_um2,5920.62
 blt_slice-prod,core_area_um2,20446.7
 blt_slice-prod,die_area_um2,21069.1
 blt_slice-prod,excepted_endpoints,8
 blt_slice-prod,exceptions,3
-blt_slice-prod,hold_slack_ns,0.004701
+blt_slice-prod,hold_slack_ns,0.003899
 blt_slice-prod,max_delays_ns,11.111
 blt_slice-prod,period_ns,1.111
-blt_slice-prod,power_mw,76.1845
-blt_slice-prod,setup_slack_ns,0.031545
+blt_slice-prod,power_mw,76.1895
+blt_slice-prod,setup_slack_ns,0.030056
 blt_slice-prod,synth_cells,31555
 blt_slice-prod,timed_endpoints,27780
-blt_slice-prod,wire_length_um,324427
+blt_slice-prod,wire_length_um,324606
 zouk_blt,bench_latency_cycles,8
 zouk_blt,bench_well_frames_per_cycle,1
-zouk_blt,cell_area_um2,5989.67
+zouk_blt,cell_area_um2,5819.49
 zouk_blt,core_area_um2,210605
 zouk_blt,die_area_um2,212702
 zouk_blt,excepted_endpoints,1408
 zouk_blt,exceptions,10
-zouk_blt,hold_slack_ns,0.004886
+zouk_blt,hold_slack_ns,0.004649
 zouk_blt,max_delays_ns,28.834
 zouk_blt,period_ns,1.111
-zouk_blt,power_mw,628.029
-zouk_blt,setup_slack_ns,-0.003031
+zouk_blt,power_mw,627.721
+zouk_blt,setup_slack_ns,0.021713
 zouk_blt,synth_cells,18287
 zouk_blt,timed_endpoints,30210
-zouk_blt,wire_length_um,721278
+zouk_blt,wire_length_um,715328
 zouk_blt-prod,bench_latency_cycles,8
 zouk_blt-prod,bench_well_frames_per_cycle,1
-zouk_blt-prod,cell_area_um2,5995.91
+zouk_blt-prod,cell_area_um2,5907.03
 zouk_blt-prod,core_area_um2,210605
 zouk_blt-prod,die_area_um2,212702
 zouk_blt-prod,excepted_endpoints,1408
 zouk_blt-prod,exceptions,10
-zouk_blt-prod,hold_slack_ns,0.003216
+zouk_blt-prod,hold_slack_ns,0.00196
 zouk_blt-prod,max_delays_ns,28.834
 zouk_blt-prod,period_ns,1.111
-zouk_blt-prod,power_mw,628.161
-zouk_blt-prod,setup_slack_ns,-0.001349
+zouk_blt-prod,power_mw,628.025
+zouk_blt-prod,setup_slack_ns,0.018418
 zouk_blt-prod,synth_cells,18287
 zouk_blt-prod,timed_endpoints,30210
-zouk_blt-prod,wire_length_um,721943
+zouk_blt-prod,wire_length_um,717490
