@@ -648,6 +648,33 @@ derate.
      - 0
      - 212,702
      - Make signoff of af2c58c from an empty build folder: the slice's split clock net, and three new misses at the top
+   * - blt_slice
+     - make signoff of 07b0658 (slice stages at 4584b85): ``signoff run --record``
+     - +31.5
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 21,069
+     - Make signoff of 07b0658: the root buffer moved at the slice, and the top's closure with clean nets kept from the electrical repair
+   * - zouk_blt
+     - the same build: four closure rounds, clean nets kept from ``repair_design``: ``signoff run --record``
+     - +21.7
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 212,702
+     - Make signoff of 07b0658: the root buffer moved at the slice, and the top's closure with clean nets kept from the electrical repair
+   * - zouk_blt-prod
+     - production ECO of that top, two rounds: ``signoff run --record``
+     - +18.4
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - 212,702
+     - Make signoff of 07b0658: the root buffer moved at the slice, and the top's closure with clean nets kept from the electrical repair
 
 The slice figures come from the RTL as synthesised at each run, which still
 changed between runs (38,672 cells in the first, 31,578 in the last). The
@@ -663,5 +690,5 @@ build of commit 9169368 at 8 threads (``build/blt_slice/detail.log``: ``setup WN
 
 The rows of this series' last runs: slack from the routed stage's extraction
 (``extracted:`` in ``build/LEVEL/closure.log``) or from ``signoff run`` where
-the stage says so; the signoff rows of af2c58c are the runs recorded in
+the stage says so; the signoff rows of 07b0658 are the runs recorded in
 ``runs/signoff.csv`` (earlier builds' records are in its history). Overflow is the global route's count of gcells.
