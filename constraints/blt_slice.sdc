@@ -38,9 +38,12 @@ set_output_delay {*}$outside -max $port_output_delay $north_outputs
 set_output_delay {*}$outside -min 0 $north_outputs
 
 # sample_rst_n is asserted at any time and clears the reset synchroniser,
-# whose output closes the ready and valid ports at once, so it has no clock;
-# its paths must still settle within one sample cycle, and hold does not
-# apply to it. The bound from the pin to those ports went with the raw
-# reset's gating of them (e2f6b5b): it matched no path after that.
+# whose output closes the ready, valid and last ports at once, so it has no
+# clock; its paths, those to the ports among them, must still settle within
+# one sample cycle, and hold does not apply to it. OpenSTA does not time a
+# register's clear through to its output by default, so the pin's bound ends
+# at the synchroniser's clear pins; from there to those ports, sto_last among
+# them, the paths are timed as the synchroniser's clocked paths under the
+# ports' output budgets.
 set_max_delay -ignore_clock_latency $sample_period -from [get_ports sample_rst_n]
 set_false_path -hold -from [get_ports sample_rst_n]

@@ -47,13 +47,13 @@ set fabric_outside [at_mean_arrival hclk]
 port_budget $fabric_outside $ahb_budget {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready scan_in[33]} {hreadyout hresp hrdata[*] scan_out[33]}
 
 # sample_rst_n is asserted at any time, clears the reset synchronisers of the
-# top and every slice and gates the ready and valid ports at once, so it has
-# no clock; its paths must still settle within one sample cycle, and hold
+# top and every slice and gates the ready, valid and last ports at once, so it
+# has no clock; its paths must still settle within one sample cycle, and hold
 # does not apply to it
 set_max_delay -ignore_clock_latency $sample_period -from [get_ports sample_rst_n]
 set_false_path -hold -from [get_ports sample_rst_n]
-foreach {gated budget} [list smp_ready* $sample_budget res_valid* $result_budget {sti_ready* sto_valid*} $state_budget] {
-  # the gated ready and valid ports count one cycle from the pin alone; the
+foreach {gated budget} [list smp_ready* $sample_budget res_valid* $result_budget {sti_ready* sto_valid* sto_last*} $state_budget] {
+  # the gated ready, valid and last ports count one cycle from the pin alone; the
   # timer adds the port's output delay into the bound, so it is added back
   set_max_delay -ignore_clock_latency [expr {$sample_period + $budget}] -from [get_ports sample_rst_n] -to [get_ports $gated]
 }

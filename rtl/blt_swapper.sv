@@ -99,7 +99,7 @@ module blt_swapper (
 
   assign sti_ready = in_slice_ready && !srst;
   assign sto_valid = out_slice_valid && !srst;
-  assign sto_last = out_slice_valid && out_slice_data[128];
+  assign sto_last = sto_valid && out_slice_data[128];
   assign sto_data = out_slice_data[127:0];
   assign image_left = sto_valid && sto_ready && sto_last;
 

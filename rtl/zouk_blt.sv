@@ -204,8 +204,9 @@ module zouk_blt (
   assign sti_ready = port_sti_ready & {8{sample_rst_n}};
   assign sto_valid = port_sto_valid & {8{sample_rst_n}};
 
-  // the register slice's data has no reset, so last is known only with valid
-  assign sto_last = port_sto_last & port_sto_valid;
+  // the register slice's data has no reset, so last is known only with valid,
+  // and it is gated by the raw reset as valid is
+  assign sto_last = port_sto_last & sto_valid;
 
   // the top's own chains are stitched at scan insertion
   assign scan_out[33:32] = 2'b00;
