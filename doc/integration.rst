@@ -141,7 +141,8 @@ Resets
 Each reset acts on its own domain only. The block asks for its configuration
 again after ``sample_rst_n``, and the register file returns to its reset
 values after ``hresetn`` (the design specification, Clocks, resets and
-modes). ``sample_rst_n`` closes every ready and valid port at once, so its
+modes). ``sample_rst_n`` closes every ready and valid port and ``sto_last``
+at once, so its
 path to those ports is bounded by one sample cycle plus the port's budget
 and has no hold check. Its other paths must settle within one sample cycle.
 

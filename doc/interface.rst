@@ -140,14 +140,19 @@ Stream behaviour
   sample in flight. No accepted sample is ever lost, and each processed
   well-frame gives exactly one result word.
 - The state-in stream carries whole images in the order of their tiles. A
-  beat is taken only into a free half, so ``sti_ready`` is low while both halves
-  hold tiles that have not left. ``sti_last`` on a beat other than 511, or
-  missing on beat 511, counts an image error for that beat; the beat count,
+  beat is written only into a free half, so ``sti_ready`` is low while both
+  halves hold tiles that have not left. ``sti_last`` on a beat other than 511,
+  or missing on beat 511, counts an image error for that beat; the beat count,
   not ``sti_last``, decides where an image ends.
+- Once ``smp_ready`` or ``sti_ready`` is due to fall, the register slices on
+  the way take up to two well-frames or beats at the slice's ports, and four
+  at the top's, before it falls.
 - The state-out stream carries one whole image for every tile processed, in
   order, and nothing for a half that never held a tile.
-- With ``res_ready`` and ``sto_ready`` held high and images supplied ahead of
-  need, a slice accepts one well-frame in every cycle across tile boundaries.
+- With ``res_ready`` and ``sto_ready`` held high, a slice accepts one
+  well-frame in every cycle across tile boundaries when beat 511 of the next
+  image is taken at least 11 cycles before the last well-frame of the tile in
+  progress, both counted at the same level's ports.
 - With ``sti_valid`` and ``sto_ready`` held high, a swap moves one beat each
   way in every cycle, from the first state-out beat of an image to its last.
 
@@ -198,8 +203,10 @@ a transfer whose address phase is the first cycle after ``hresetn`` rises.
      - writing 1 to ``FLUSH`` requests a flush of every slice, and ``FLUSH``
        reads 1 until that request has reached the sample domain. ``CFG_BUSY``
        reads 1 while a configuration change or flush is not yet in the sample
-       domain. ``CFG_HELD`` reads 1 when the sample domain holds a
-       configuration.
+       domain, and while a configuration transfer is in flight, which includes
+       a sample-domain reset and the transfer after it. Every word write to
+       ``CONFIG`` or ``VMIN`` counts as a change. ``CFG_HELD`` reads 1 when
+       the sample domain holds a configuration.
    * - 0x100 + 4i
      - ``STATUS[i]``
      - 15:0 ``TILES``, 23:16 ``FLUSHES``, 27:24 ``FRAME_ERR``,
@@ -212,8 +219,10 @@ a transfer whose address phase is the first cycle after ``hresetn`` rises.
 The status counters live in the sample domain and are cleared by
 ``sample_rst_n``. The register file holds a copy, cleared by ``hresetn``, which
 each status transfer renews with a snapshot of all eight slices taken in one
-``sample_clk`` cycle. A copy lags the counters by a few transfers of about
-6 ``hclk`` cycles each.
+``sample_clk`` cycle. At the stated clock periods a read returns a snapshot at
+most 40 ns old. No transfer runs while the sample domain is in reset, and the
+copy keeps its last snapshot. For 50 ns after either reset ends, a read may
+return a snapshot taken before that reset.
 
 Slice ``blt_slice``
 -------------------
@@ -275,10 +284,14 @@ one in which beat 511 of the last image is taken, or after the request itself
 when no tile is in progress and no image is waiting to leave. While a flush is
 pending at a tile boundary, no well-frame leaves the slice's pin register,
 neither one that would start a tile nor one that would be discarded, and
-``smp_ready`` is low from the next cycle on.
+``smp_ready`` is low from the next cycle on. A tile whose first well-frame
+still waits in the pin register does not hold up a flush. That tile is
+processed after the flush, with the configuration copied when its first
+well-frame was accepted.
 
 Every ``sts_*`` output is registered. ``smp_ready``, ``res_valid``,
-``sti_ready`` and ``sto_valid`` are gated by the reset at both levels: in the
+``sti_ready``, ``sto_valid`` and ``sto_last`` are gated by the reset at both
+levels: in the
 slice by its synchronised reset, which rises at once with ``sample_rst_n`` and
 falls two edges after its release, and at the top by ``sample_rst_n`` itself.
 

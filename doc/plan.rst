@@ -31,7 +31,7 @@ out to DRAM and reads the next tile in. The roles change at each tile boundary
 without a lost cycle. 36 million wells make 70,312.5 tiles per slice, so four
 of the slices carry 70,313 tiles, which is 72,000,512 cycles in each 80 ms
 frame period. The sample clock is therefore timed at 1.111 ns (900.09 MHz),
-which covers that excess of 7 ppm with 74 ppm to spare.
+which covers that excess of 7 ppm with 93 ppm to spare.
 
 State word and window
 ---------------------
@@ -249,8 +249,10 @@ held a tile.
 
 During quad 15 the pipeline prefetches quad 0 of the ready half, so the next
 tile's first well-frame can follow the last of the current tile in the next
-cycle. If no half is ready at the tile boundary, ``smp_ready`` is low until one
-is. The outgoing half drains with the configuration of its own tile.
+cycle. If no half is ready at the tile boundary, the next tile waits until one
+is, and the register slices on the way take up to two well-frames at the
+slice's ports, four at the top's, before ``smp_ready`` falls. The outgoing
+half drains with the configuration of its own tile.
 
 After the sample-domain reset both halves are filling and hold no tile. The
 slice accepts no sample until it holds a configuration and one complete image.
@@ -311,7 +313,8 @@ synchroniser in each slice and in the top. ``hresetn`` is released on an
 ``hclk`` edge by the AHB-Lite system, so the register file uses it directly as
 a synchronous reset and answers an access in the first cycle after it. Every
 other flop uses its domain's reset synchronously, because ASAP7 has no scan
-flop with an asynchronous reset. Every ready and valid output is gated by the
+flop with an asynchronous reset. Every ready and valid output, and
+``sto_last``, which marks a beat only with ``sto_valid``, is gated by the
 asynchronously asserted reset, so no port completes a transfer while the logic
 behind it is in reset: in the slice by the synchroniser's output, so that the
 raw reset reaches no register's data input, and at the top, where the gated
@@ -337,8 +340,9 @@ alone, the slices lose their images, state and configuration copy. They ask
 for the configuration again, get the values that the register file holds, and
 start searching for ``smp_first`` once an image is loaded. After ``hresetn``
 alone, the register file returns to its reset values and these are sent to the
-sample domain, which applies them from the next tile's first well-frame. The
-status copy is refilled within a few status transfers.
+sample domain, which applies them from the next tile's first well-frame. A
+``FLUSH`` request outstanding when ``hresetn`` is asserted may or may not
+reach the slices. The status copy is refilled within a few status transfers.
 
 Configuration and status crossings
 ----------------------------------
