@@ -29,6 +29,7 @@ step unit-top sh tests/top/run.sh
 step unit-quantile sh tests/quantile/run.sh
 step unit-slice env RANK_COMPARATORS=64 sh tests/slice/run.sh tests/cases/slice_workload.case \
   tests/cases/slice_flush.case tests/cases/slice_reset.case tests/cases/framing.case
+step unit-slice-last-reset sh -c 'for held in 0 5; do RANK_COMPARATORS=64 BENCH_ARGS=+last_reset=$held sh tests/slice/run.sh tests/cases/slice_last_reset.case || exit 1; done'
 step unit-slice-rate-64 env RANK_COMPARATORS=64 BENCH_ARGS=+min_rate=1.0 sh tests/slice/run.sh tests/cases/slice_workload.case
 step unit-slice-rate-128 env RANK_COMPARATORS=128 BENCH_ARGS=+min_rate=1.0 sh tests/slice/run.sh tests/cases/slice_workload.case
 step signoff-blt_slice signoff run signoff/blt_slice.toml --only lock,design,bench,mutants,coverage \

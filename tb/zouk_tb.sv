@@ -172,9 +172,9 @@ module zouk_tb;
   function automatic void check_gating(string when);
     if (!gating_check || sample_rst_n)
       return;
-    assert (smp_ready == '0 && res_valid == '0 && sti_ready == '0 && sto_valid == '0)
-    else fail($sformatf("sample_rst_n low %s at cycle %0d: smp_ready=%b res_valid=%b sti_ready=%b sto_valid=%b",
-                        when, edge_count, smp_ready, res_valid, sti_ready, sto_valid));
+    assert (smp_ready == '0 && res_valid == '0 && sti_ready == '0 && sto_valid == '0 && sto_last == '0)
+    else fail($sformatf("sample_rst_n low %s at cycle %0d: smp_ready=%b res_valid=%b sti_ready=%b sto_valid=%b sto_last=%b",
+                        when, edge_count, smp_ready, res_valid, sti_ready, sto_valid, sto_last));
   endfunction
 
   // a configuration can only reach a slice once hclk's side is out of reset after the slice's reset
@@ -210,10 +210,13 @@ module zouk_tb;
   end
 
   // resets
+  bit [7:0] last_on_offer;
+
   task automatic sample_reset(input int length);
     real phase = real'(random.between(150, period_ps - 60)) / 1000.0;
     @(posedge sample_clk);
     #(phase);
+    last_on_offer = sto_valid & sto_last & ~sto_ready;
     sample_rst_n = 0;
     for (int i = 0; i < SLICES; i++) begin
       lanes[i].reset_asserted();
@@ -666,6 +669,28 @@ module zouk_tb;
         sample_reset(16);
         images = 1;
       end
+      // sample_rst_n in mid-cycle while beat 511 of an image waits with sto_ready low for 0 to 5 cycles
+      8: begin
+        int lane = random.below(SLICES);
+        int waited = 0;
+        release_tile_starts();
+        do begin
+          @(posedge sample_clk);
+          waited++;
+          if (waited > 20000)
+            stop($sformatf("timeout: slice %0d offered no beat 511 within 20000 cycles", lane));
+        end while (lanes[lane].sto_beat != BEATS - 1);
+        lanes[lane].sto_hold = 1;
+        do
+          @(posedge sample_clk);
+        while (!(sto_valid[lane] && sto_last[lane]));
+        cycles(random.below(6));
+        sample_reset(16);
+        lanes[lane].sto_hold = 0;
+        if (!last_on_offer[lane])
+          fail($sformatf("slice %0d: beat 511 was not on offer when sample_rst_n fell", lane));
+        images = 1;
+      end
       // hresetn at a swept point of that transfer
       7: begin
         register_write(CONFIG, random_config());
@@ -681,7 +706,7 @@ module zouk_tb;
   endtask
 
   task automatic test_resets();
-    int kinds[$] = '{0, 1, 2, 3, 4, 5};
+    int kinds[$] = '{0, 1, 2, 3, 4, 5, 8};
     for (int i = 0; i < SLICES; i++) begin
       lanes[i].make_profile(0);
       lanes[i].make_memory(2);

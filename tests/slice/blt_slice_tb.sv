@@ -93,6 +93,7 @@ module blt_slice_tb;
   int sti_gap = 0;
   int res_stall = 0;
   int sto_stall = 0;
+  int last_reset = -1;
   longint cycle = 0;
 
   function automatic longint number(string token);
@@ -218,10 +219,19 @@ module blt_slice_tb;
     cycle <= cycle + 1;
   end
 
-  // output readiness, all driving on the falling edge
+  // output readiness, all driving on the falling edge; with +last_reset a
+  // beat 511 on offer is never taken
   always @(negedge clk) begin
     res_ready = !chance(res_stall);
-    sto_ready = !chance(sto_stall);
+    sto_ready = !(last_reset >= 0 && sto_valid && sto_last) && !chance(sto_stall);
+  end
+
+  // sto_last is low while sto_valid is low
+  always @(negedge clk) begin
+    if (sto_valid !== 1'b1 && sto_last !== 1'b0) begin
+      $display("FAIL cycle %0d: sto_last %0b while sto_valid %0b", cycle, sto_last, sto_valid);
+      errors++;
+    end
   end
 
   // handshakes seen on the rising edge
@@ -483,6 +493,46 @@ module blt_slice_tb;
     in_reset = 1'b0;
   endtask
 
+  // sample_rst_n falls in mid-cycle while beat 511 waits with sto_ready low,
+  // and the ports are sampled before the next rising edge
+  task automatic reset_at_last();
+    int offered = 0;
+    bit seen[2];
+    while (!(sto_valid && sto_last)) begin
+      @(negedge clk);
+      if (cycle > 100000) begin
+        $display("FAIL last_reset: beat 511 never offered");
+        errors++;
+        return;
+      end
+    end
+    repeat (last_reset) @(negedge clk);
+    @(posedge clk);
+    #0.3;
+    if (!(sto_valid && sto_last && !sto_ready)) begin
+      $display("FAIL last_reset: beat 511 not on offer when sample_rst_n falls");
+      errors++;
+    end
+    rst_n = 1'b0;
+    in_reset = 1'b1;
+    #0.01;
+    seen[0] = sto_last;
+    if (sto_valid !== 1'b0 || sto_last !== 1'b0) begin
+      $display("FAIL last_reset: 10 ps after sample_rst_n fell sto_valid %0b sto_last %0b", sto_valid, sto_last);
+      errors++;
+    end
+    #0.78;
+    seen[1] = sto_last;
+    if (sto_valid !== 1'b0 || sto_last !== 1'b0) begin
+      $display("FAIL last_reset: just before the next edge sto_valid %0b sto_last %0b", sto_valid, sto_last);
+      errors++;
+    end
+    $display("- last_reset: %0d cycles held, sto_last %0b and %0b after sample_rst_n fell", last_reset, seen[0], seen[1]);
+    repeat (16) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (4) @(negedge clk);
+  endtask
+
   initial begin
     string stimulus_path;
     string expected_path;
@@ -500,6 +550,7 @@ module blt_slice_tb;
     void'($value$plusargs("sti_gap=%d", sti_gap));
     void'($value$plusargs("res_stall=%d", res_stall));
     void'($value$plusargs("sto_stall=%d", sto_stall));
+    void'($value$plusargs("last_reset=%d", last_reset));
     void'($urandom(seed));
     read_stimulus(stimulus_path);
     read_expected(expected_path);
@@ -523,6 +574,19 @@ module blt_slice_tb;
         end
       end
     join_none
+
+    // the image in flight is lost with the reset, so the run ends with it
+    if (last_reset >= 0) begin
+      reset_at_last();
+      $display("- samples %0d, results %0d, image beats in %0d, out %0d", samples_accepted, results_seen, beats_accepted,
+               beats_seen);
+      if (beats_seen != 511) begin
+        $display("FAIL last_reset: %0d image beats taken before the reset, not 511", beats_seen);
+        errors++;
+      end
+      $display(errors == 0 ? "BENCH PASS" : $sformatf("BENCH FAIL (%0d errors)", errors));
+      $finish;
+    end
 
     wait (sample_done && beat_done);
     wait_start = cycle;
