@@ -182,7 +182,7 @@ if {$eco_closure} {
 # the clock tree balanced again on this extraction (eco/clock_balance.tcl):
 # pads come out of the latest slices' branches here, ahead of the
 # incremental global route, and the top's early registers get theirs below
-if {$eco_closure} {
+if {$eco_closure && $level eq "zouk_blt"} {
   source eco/clock_balance.tcl
   puts "eco: [llength [remove_slice_pads 5]] clock pads out of the slices' branches"
 }
@@ -227,7 +227,7 @@ if {$eco_closure} {
   puts "eco: [dict size $moved_port_buffers] buffers of output ports move beside their pins"
 }
 
-if {$eco_closure} {
+if {$eco_closure && $level eq "zouk_blt"} {
   puts "eco: [pad_early_registers 92 25 [cell_name BUFx4]] clock pads in front of early registers"
 }
 
