@@ -675,6 +675,33 @@ derate.
      - 0
      - 212,702
      - Make signoff of 07b0658: the root buffer moved at the slice, and the top's closure with clean nets kept from the electrical repair
+   * - blt_slice
+     - make signoff of 9fdade7 from an empty build folder, all laid out again: ``signoff run --record``
+     - +14.4
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 21,077
+     - Make signoff of 9fdade7: sto_last gated by the reset, both levels laid out again
+   * - blt_slice-prod
+     - production ECO of that slice, three rounds: ``signoff run --record``
+     - +14.1
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 21,077
+     - Make signoff of 9fdade7: sto_last gated by the reset, both levels laid out again
+   * - blt_slice
+     - that slice with two closure rounds of ``eco/eco.tcl`` and a gated leaf's driver moved, outside make: ``signoff run``
+     - +37.1
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 21,077
+     - Make signoff of 9fdade7: sto_last gated by the reset, both levels laid out again
 
 The slice figures come from the RTL as synthesised at each run, which still
 changed between runs (38,672 cells in the first, 31,578 in the last). The
@@ -691,4 +718,7 @@ build of commit 9169368 at 8 threads (``build/blt_slice/detail.log``: ``setup WN
 The rows of this series' last runs: slack from the routed stage's extraction
 (``extracted:`` in ``build/LEVEL/closure.log``) or from ``signoff run`` where
 the stage says so; the signoff rows of 07b0658 are the runs recorded in
-``runs/signoff.csv`` (earlier builds' records are in its history). Overflow is the global route's count of gcells.
+``runs/signoff.csv`` (earlier builds' records are in its history). The
+slices of 9fdade7 were recorded by that build, whose top did not reach
+sign-off, so ``runs/signoff.csv`` keeps 07b0658's record and the rows of
+9fdade7 come from the runs' own summaries. Overflow is the global route's count of gcells.
