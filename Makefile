@@ -20,7 +20,8 @@ cts_inputs = $(common) flow/common/cts.tcl flow/$(1)/setup.tcl flow/$(1)/clock.t
 groute_inputs = $(common) flow/common/groute.tcl flow/$(1)/setup.tcl $(call sdc,$(1)) eco/clock_split.tcl $(wildcard flow/$(1)/groute.tcl)
 route_inputs = $(common) flow/common/route.tcl flow/$(1)/setup.tcl $(call sdc,$(1))
 closure_inputs = $(common) flow/common/closure.tcl flow/common/reroute.tcl flow/common/detour.tcl flow/$(1)/setup.tcl $(call sdc,$(1)) \
-  $(if $(filter zouk_blt,$(1)),eco/extract.tcl eco/eco.tcl eco/route.tcl eco/port_budgets.tcl eco/clock_split.tcl eco/detour_cells.tcl eco/clock_balance.tcl flow/zouk_blt/slice_view.tcl)
+  eco/extract.tcl eco/eco.tcl eco/route.tcl eco/port_budgets.tcl eco/clock_split.tcl eco/detour_cells.tcl \
+  $(if $(filter zouk_blt,$(1)),eco/clock_balance.tcl flow/zouk_blt/slice_view.tcl,eco/leaf_driver.tcl)
 gds_inputs = scripts/gds.sh
 abstract_inputs = $(common) flow/common/abstract.tcl flow/$(1)/setup.tcl
 timing_view_inputs = $(common) flow/common/timing_view.tcl flow/common/view_corrections.py flow/$(1)/setup.tcl $(call sdc,$(1))
@@ -97,10 +98,28 @@ build/%/final.odb: build/%/route.odb build/%/closure.hash
 # data pin at 140.9 ps, which a fourth round with the same settings, tried
 # outside make on that top, repaired by its own extraction (setup +11.8 ps,
 # hold +4.9 ps; runs/clean_signoff.rst)
+# The stage's own database is taken out of the way at once, so that a build
+# stopped during the rounds leaves no final.odb to pass for the level's
 build/zouk_blt/final.odb: build/zouk_blt/route.odb build/zouk_blt/closure.hash
 	$(call run_stage,zouk_blt,closure)
+	rm build/zouk_blt/final.odb
 	$(call run_eco,zouk_blt,build/zouk_blt/repair,ECO_MODE=closure,4,build/zouk_blt/closure_routed.odb)
 	for ext in odb def v; do cp build/zouk_blt/repair/final.$$ext build/zouk_blt/final.$$ext; done
+
+# the slice's closure takes two rounds of the same repair on its closure
+# stage's database, and then moves the drivers of far, slow clock leaves
+# (eco/leaf_driver.tcl). On the slice of 9fdade7 the closure stage left a
+# detoured data net of 182 um for 25 um at 295 ps and a gated leaf at
+# 67.5 ps at TT (the command's electrical and clock slew limits), which the
+# two rounds and the driver's move, tried outside make at 4 threads on that
+# slice, took to none: every layout check of the command passed, setup
+# +37.1 ps and hold +4.6 ps (runs/signoff_last_gating.rst)
+build/blt_slice/final.odb: build/blt_slice/route.odb build/blt_slice/closure.hash
+	$(call run_stage,blt_slice,closure)
+	for ext in odb def v; do mv build/blt_slice/final.$$ext build/blt_slice/closure_stage.$$ext; done
+	$(call run_eco,blt_slice,build/blt_slice/repair,ECO_MODE=closure,2,build/blt_slice/closure_stage.odb)
+	$(call run_leaf_driver,blt_slice,build/blt_slice/leaf_driver,build/blt_slice/repair/final.odb,build/blt_slice/repair/final.spef)
+	for ext in odb def v; do cp build/blt_slice/leaf_driver/final.$$ext build/blt_slice/final.$$ext; done
 
 build/blt_slice/final.gds: build/blt_slice/final.odb build/blt_slice/gds.hash
 	scripts/gds.sh blt_slice > build/blt_slice/gds.log 2>&1 || { tail -20 build/blt_slice/gds.log; exit 1; }

@@ -21,6 +21,21 @@ eco: $(eco_slice)/final.gds $(eco_top)/final.gds $(eco_slice_views)
 # round, 20 of them on data nets that the round had routed again
 # $(1) level, $(2) folder, $(3) settings, $(4) rounds, $(5) the routed
 # database to start from (the level's final one unless given)
+# the detailed route of the nets that a repair changed, from the folder's
+# eco_placed.odb, again while it stops at a pin without access point:
+# $(1) level, $(2) folder (a shell word), $(3) settings
+define eco_route
+route_db=$(2)/eco_placed.odb; \
+	  for attempt in 1 2 3 4 5; do \
+	    LEVEL=$(1) THREADS=$(THREADS) ECO_OUT=$(2) ECO_ROUTE_START=$$route_db ECO_RETRY_DB=$(2)/eco_retry_$$attempt.odb $(3) \
+	      $(OPENROAD) eco/route.tcl > $(2)/route_$$attempt.log 2>&1; status=$$?; \
+	    cp $(2)/route_$$attempt.log $(2)/route.log; \
+	    [ $$status -eq 3 ] || break; \
+	    route_db=$(2)/eco_retry_$$attempt.odb; \
+	  done; \
+	  [ $$status -eq 0 ] || { tail -20 $(2)/route.log; exit 1; }
+endef
+
 define run_eco
 	@mkdir -p $(2)
 	@echo "$(1) ECO in $(2) at $(THREADS) threads, $(4) rounds"
@@ -31,21 +46,33 @@ define run_eco
 	    $(OPENROAD) eco/extract.tcl > $$dir/extract.log 2>&1 || { tail -20 $$dir/extract.log; exit 1; }; \
 	  LEVEL=$(1) THREADS=$(THREADS) ECO_START=$$start_db ECO_SPEF=$$dir/start.spef ECO_OUT=$$dir ECO_ROUND=$$round ECO_ORIGIN_CELLS=$$origin $(3) \
 	    $(OPENROAD) eco/eco.tcl > $$dir/eco.log 2>&1 || { tail -20 $$dir/eco.log; exit 1; }; \
-	  route_db=$$dir/eco_placed.odb; \
-	  for attempt in 1 2 3 4 5; do \
-	    LEVEL=$(1) THREADS=$(THREADS) ECO_OUT=$$dir ECO_ROUTE_START=$$route_db ECO_RETRY_DB=$$dir/eco_retry_$$attempt.odb $(3) \
-	      $(OPENROAD) eco/route.tcl > $$dir/route_$$attempt.log 2>&1; status=$$?; \
-	    cp $$dir/route_$$attempt.log $$dir/route.log; \
-	    [ $$status -eq 3 ] || break; \
-	    route_db=$$dir/eco_retry_$$attempt.odb; \
-	  done; \
-	  [ $$status -eq 0 ] || { tail -20 $$dir/route.log; exit 1; }; \
+	  $(call eco_route,$(1),$$dir,$(3)); \
 	  echo "round $$round: $$(grep -h '^eco: [0-9]* cells added' $$dir/eco.log)"; \
 	  grep -h "^eco_start\|^eco_final\|router violations" $$dir/eco.log $$dir/route.log || true; \
 	  start_db=$$dir/final.odb; origin=$(2)/round1/start_cells.txt; \
 	done; \
 	for file in final.odb final.def final.v final.spef; do cp $$dir/$$file $(2)/$$file; done; \
 	echo "eco $$(( $$(date +%s) - start )) s at $(THREADS) threads, $(4) rounds" >> $(2)/times.txt
+endef
+
+# clock leaves whose registers all lie far from their driver, and read slow,
+# get their driver moved to the middle of them (eco/leaf_driver.tcl), and
+# the two nets of each are routed again; with none, the layout stays as it
+# is. $(1) level, $(2) folder, $(3) the routed database, $(4) its extraction
+define run_leaf_driver
+	@mkdir -p $(2)
+	@start=$$(date +%s); dir=$(2); \
+	LEVEL=$(1) THREADS=$(THREADS) ECO_START=$(3) ECO_SPEF=$(4) ECO_OUT=$$dir \
+	  $(OPENROAD) eco/leaf_driver.tcl > $$dir/move.log 2>&1 || { tail -20 $$dir/move.log; exit 1; }; \
+	grep -h "^leaf_driver" $$dir/move.log; \
+	if [ -s $$dir/eco_nets.txt ]; then \
+	  $(call eco_route,$(1),$$dir,ECO_MODE=closure); \
+	  grep -h "^eco_final\|router violations" $$dir/route.log || true; \
+	else \
+	  cp $(3) $$dir/final.odb; cp $(4) $$dir/final.spef; \
+	  for ext in def v; do cp $(basename $(3)).$$ext $$dir/final.$$ext; done; \
+	fi; \
+	echo "leaf_driver $$(( $$(date +%s) - start )) s at $(THREADS) threads" >> $$dir/times.txt
 endef
 
 # the production slice takes a third round: on the slice of 07b0658 the
