@@ -702,6 +702,24 @@ derate.
      - 0
      - 21,077
      - Make signoff of 9fdade7: sto_last gated by the reset, both levels laid out again
+   * - blt_slice
+     - closure stage, two closure rounds of the ECO's repair and the leaf driver's move, in make: ``signoff run --record``
+     - +36.3
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 21,077
+     - Make signoff of 75c9536: the slice's closure rounds and leaf driver move in make
+   * - blt_slice-prod
+     - production ECO of that slice, three rounds: ``signoff run --record``
+     - +36.1
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - 21,077
+     - Make signoff of 75c9536: the slice's closure rounds and leaf driver move in make
 
 The slice figures come from the RTL as synthesised at each run, which still
 changed between runs (38,672 cells in the first, 31,578 in the last). The
@@ -721,4 +739,6 @@ the stage says so; the signoff rows of 07b0658 are the runs recorded in
 ``runs/signoff.csv`` (earlier builds' records are in its history). The
 slices of 9fdade7 were recorded by that build, whose top did not reach
 sign-off, so ``runs/signoff.csv`` keeps 07b0658's record and the rows of
-9fdade7 come from the runs' own summaries. Overflow is the global route's count of gcells.
+9fdade7 come from the runs' own summaries. The build of 75c9536 recorded
+both slices in ``runs/signoff.csv``, whose top rows are still 07b0658's
+until a top of that build is signed off. Overflow is the global route's count of gcells.

@@ -1,34 +1,34 @@
 name,figure,value
 blt_slice,bench_latency_cycles,8
 blt_slice,bench_well_frames_per_cycle,1
-blt_slice,cell_area_um2,5903.95
-blt_slice,core_area_um2,20446.7
-blt_slice,die_area_um2,21069.1
+blt_slice,cell_area_um2,5918.42
+blt_slice,core_area_um2,20454.4
+blt_slice,die_area_um2,21076.9
 blt_slice,excepted_endpoints,8
 blt_slice,exceptions,3
-blt_slice,hold_slack_ns,0.008893
+blt_slice,hold_slack_ns,0.005157
 blt_slice,max_delays_ns,11.111
 blt_slice,period_ns,1.111
-blt_slice,power_mw,76.1685
-blt_slice,setup_slack_ns,0.031507
-blt_slice,synth_cells,31555
+blt_slice,power_mw,76.387
+blt_slice,setup_slack_ns,0.036301
+blt_slice,synth_cells,31514
 blt_slice,timed_endpoints,27780
-blt_slice,wire_length_um,324653
+blt_slice,wire_length_um,332145
 blt_slice-prod,bench_latency_cycles,8
 blt_slice-prod,bench_well_frames_per_cycle,1
-blt_slice-prod,cell_area_um2,5920.62
-blt_slice-prod,core_area_um2,20446.7
-blt_slice-prod,die_area_um2,21069.1
+blt_slice-prod,cell_area_um2,5938.04
+blt_slice-prod,core_area_um2,20454.4
+blt_slice-prod,die_area_um2,21076.9
 blt_slice-prod,excepted_endpoints,8
 blt_slice-prod,exceptions,3
-blt_slice-prod,hold_slack_ns,0.003899
+blt_slice-prod,hold_slack_ns,0.002057
 blt_slice-prod,max_delays_ns,11.111
 blt_slice-prod,period_ns,1.111
-blt_slice-prod,power_mw,76.1895
-blt_slice-prod,setup_slack_ns,0.030056
-blt_slice-prod,synth_cells,31555
+blt_slice-prod,power_mw,76.4076
+blt_slice-prod,setup_slack_ns,0.036139
+blt_slice-prod,synth_cells,31514
 blt_slice-prod,timed_endpoints,27780
-blt_slice-prod,wire_length_um,324606
+blt_slice-prod,wire_length_um,332093
 zouk_blt,bench_latency_cycles,8
 zouk_blt,bench_well_frames_per_cycle,1
 zouk_blt,cell_area_um2,5819.49

@@ -110,7 +110,7 @@ Then the gated leaf's driver moved to the middle of its 8 registers
 legalisation, its two nets routed again by ``eco/route.tcl``, 0 router
 violations, setup +36.6 ps and hold +4.6 ps on its own extraction). The
 registers read 22.6 to 25.1 ps at SS on that extraction. The commands are
-committed as ``eco/slice_trial.sh`` with ``eco/leaf_driver.tcl`` (0729512);
+committed as ``eco/slice_trial.sh`` with ``eco/leaf_driver.tcl`` (0729512; make runs the steps from 8131ed5, and the trial script went);
 the trial ran from an equal copy of the same steps, and the committed
 ``eco/leaf_driver.tcl`` gave the same placement and nets again.
 
