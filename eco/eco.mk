@@ -19,8 +19,7 @@ eco: $(eco_slice)/final.gds $(eco_top)/final.gds $(eco_slice_views)
 # revision's. A second round repairs the pins that the first round's routes
 # loaded anew: the slice of ceef46b had 21 pins over 90 ps at SS after one
 # round, 20 of them on data nets that the round had routed again
-# $(1) level, $(2) folder, $(3) settings, $(4) rounds, $(5) the routed
-# database to start from (the level's final one unless given)
+
 # the detailed route of the nets that a repair changed, from the folder's
 # eco_placed.odb, again while it stops at a pin without access point:
 # $(1) level, $(2) folder (a shell word), $(3) settings
@@ -36,17 +35,36 @@ route_db=$(2)/eco_placed.odb; \
 	  [ $$status -eq 0 ] || { tail -20 $(2)/route.log; exit 1; }
 endef
 
+# A round that ran to its end writes its key to its folder's done file: the
+# content of its start database, of the scripts and constraints that it
+# reads (and, at the top, of the slices' views) and its settings, thread
+# count, round and origin. A build stopped during the rounds, started
+# again, takes each finished round whose key is the same from its folder
+# and runs the first one that is not; the top's four closure rounds took
+# more than 95 minutes for the first alone on the build of 9fdade7.
+# $(1) level, $(2) folder, $(3) settings, $(4) rounds, $(5) the routed
+# database to start from (the level's final one unless given)
+eco_views = $(if $(filter zouk_blt,$(1)),$(wildcard build/blt_slice/blt_slice*.lib build/blt_slice/blt_slice.lef \
+  $(eco_slice)/blt_slice*.lib $(eco_slice)/blt_slice.lef))
 define run_eco
 	@mkdir -p $(2)
 	@echo "$(1) ECO in $(2) at $(THREADS) threads, $(4) rounds"
 	@start=$$(date +%s); start_db=$(if $(5),$(5),build/$(1)/final.odb); origin=; \
 	for round in $$(seq 1 $(4)); do \
 	  dir=$(2)/round$$round; mkdir -p $$dir; \
-	  LEVEL=$(1) THREADS=$(THREADS) DATABASE=$$start_db SPEF=$$dir/start.spef \
-	    $(OPENROAD) eco/extract.tcl > $$dir/extract.log 2>&1 || { tail -20 $$dir/extract.log; exit 1; }; \
-	  LEVEL=$(1) THREADS=$(THREADS) ECO_START=$$start_db ECO_SPEF=$$dir/start.spef ECO_OUT=$$dir ECO_ROUND=$$round ECO_ORIGIN_CELLS=$$origin $(3) \
-	    $(OPENROAD) eco/eco.tcl > $$dir/eco.log 2>&1 || { tail -20 $$dir/eco.log; exit 1; }; \
-	  $(call eco_route,$(1),$$dir,$(3)); \
+	  key=$$( { sha256sum < $$start_db; cat eco/*.tcl flow/common/*.tcl flow/common/*.py flow/$(1)/*.tcl constraints/$(1)*.sdc $(call eco_views,$(1)) | sha256sum; \
+	    echo "$(3) $(THREADS) $$round $$origin"; } | sha256sum | cut -c1-64 ); \
+	  if [ -f $$dir/final.odb ] && [ -f $$dir/done ] && [ "$$(cat $$dir/done)" = "$$key" ]; then \
+	    echo "round $$round: taken from the folder, whose done file holds this round's key"; \
+	  else \
+	    rm -f $$dir/done; \
+	    LEVEL=$(1) THREADS=$(THREADS) DATABASE=$$start_db SPEF=$$dir/start.spef \
+	      $(OPENROAD) eco/extract.tcl > $$dir/extract.log 2>&1 || { tail -20 $$dir/extract.log; exit 1; }; \
+	    LEVEL=$(1) THREADS=$(THREADS) ECO_START=$$start_db ECO_SPEF=$$dir/start.spef ECO_OUT=$$dir ECO_ROUND=$$round ECO_ORIGIN_CELLS=$$origin $(3) \
+	      $(OPENROAD) eco/eco.tcl > $$dir/eco.log 2>&1 || { tail -20 $$dir/eco.log; exit 1; }; \
+	    $(call eco_route,$(1),$$dir,$(3)); \
+	    echo "$$key" > $$dir/done; \
+	  fi; \
 	  echo "round $$round: $$(grep -h '^eco: [0-9]* cells added' $$dir/eco.log)"; \
 	  grep -h "^eco_start\|^eco_final\|router violations" $$dir/eco.log $$dir/route.log || true; \
 	  start_db=$$dir/final.odb; origin=$(2)/round1/start_cells.txt; \
