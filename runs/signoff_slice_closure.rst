@@ -107,6 +107,14 @@ Open after this build
   production slice (its electrical item): their net is a branch of the
   tree, not a leaf of registers, so the leaf driver's move does not take
   it, and the closure's split finds no gap among its loads. Not mended.
+  On this build's slice (signoff's SS extraction) the net's BUFx24 driver
+  stands at (63.8, 32.4) with seven BUFx12f loads at 5.7, 23.5, 28.9,
+  34.5, 36.1, 38.5 and 43.4 um (Manhattan): the one wide gap leaves a
+  single near load, and the split's search keeps two loads on each side,
+  so both closure rounds printed "has no gap of 10 um among its loads'
+  distances (widest 6.9 um)" and "(widest 7.1 um)". The five far loads
+  over 79 ps are ``clkbuf_leaf_146``, ``_145``, ``_144``, ``_12`` and
+  ``_0`` of ``sample_clk_regs``.
 - The top of 75c9536: its stages ran on from the slice's views (floorplan
   at 23:57, global 658 s, resize 1,024 s, groute 2,041 s, then route);
   see below for where the build stood when this record was written.
@@ -114,11 +122,27 @@ Open after this build
 Where the top stood
 -------------------
 
-At 01:27 the top's detailed route was in its first iteration (started at
-about 01:18, after groute). Its closure (the stage and four ECO rounds),
-its sign-off, the production top and the hand-off had not run. The
-stamps of these stages are content hashes, so a make started again in
-the same build folder takes up from the first stage not yet finished.
+The top's stages ran on from the slice's views: floorplan 21 s, global
+658 s, resize 1,024 s, detail 36 s, clock tree 102 s, global route
+2,041 s, detailed route 4,156 s (0 violations), closure stage 93 s, all at
+8 threads beside the slices' sign-off and the production ECO. Its routed
+start read setup -41.1 ps (TNS -1,277.3 ps) and hold -6.4 ps on its own
+extraction (-18.3 and -12.5 ps on 9fdade7). At 02:15, in the route of the
+first of its four closure rounds, the build was stopped and started again
+at 2236a03 (``make -j3 build/zouk_blt/final.gds
+build/zouk_blt_prod/final.gds``), whose ECO rounds leave a key when they
+end, so that a build stopped during them takes up from the first round not
+finished; the closure stage ran again and its rounds from the first.
+At 03:32 the first round had ended and left its key: 2,275 cells added,
+331 resized and 74 moved (largest 114.3 um, logic far from its ends),
+3 clock nets split, 20 port buffers moved, 291 clock pads in front of early
+registers, 3,873 nets changed; its route stopped once at a pin without
+access point and ran again, with 0 router violations. On its own
+extraction it read setup -62.0 ps (TNS -439.5 ps) and hold -17.7 ps, from
+-36.5 and -6.4 ps at its start: worse slack and less TNS. The second
+round was running. This record was written then; the later rounds, the
+top's sign-off and the production top are not in it, and whether the
+rounds converge on this top was not known.
 
 What was not run or not read
 ----------------------------
