@@ -21,7 +21,7 @@ groute_inputs = $(common) flow/common/groute.tcl flow/$(1)/setup.tcl $(call sdc,
 route_inputs = $(common) flow/common/route.tcl flow/$(1)/setup.tcl $(call sdc,$(1))
 closure_inputs = $(common) flow/common/closure.tcl flow/common/reroute.tcl flow/common/detour.tcl flow/$(1)/setup.tcl $(call sdc,$(1)) \
   eco/extract.tcl eco/eco.tcl eco/route.tcl eco/port_budgets.tcl eco/clock_split.tcl eco/detour_cells.tcl \
-  $(if $(filter zouk_blt,$(1)),eco/clock_balance.tcl flow/zouk_blt/slice_view.tcl,eco/leaf_driver.tcl)
+  $(if $(filter zouk_blt,$(1)),eco/clock_balance.tcl eco/delay_trim.tcl flow/zouk_blt/slice_view.tcl,eco/leaf_driver.tcl)
 gds_inputs = scripts/gds.sh
 abstract_inputs = $(common) flow/common/abstract.tcl flow/$(1)/setup.tcl
 timing_view_inputs = $(common) flow/common/timing_view.tcl flow/common/view_corrections.py flow/$(1)/setup.tcl $(call sdc,$(1))

@@ -197,3 +197,14 @@ proc pad_early_registers {window step buffer_cell} {
     $latest $slice_latest $top_latest $padded $low $pads [lindex $registers 0 0] [lindex $registers 0 2]]
   return $pads
 }
+
+# delay cells that setup can no longer carry come out here too, ahead of the
+# slices' pads and the incremental global route (eco/delay_trim.tcl). The
+# room kept for hold is the closure's hold margin, the production
+# stepping's 5 ps of added hold uncertainty, and 5 ps for the merged net's
+# new route. Tried alone, outside make, on the closure stage's database of
+# 75c9536 and the first round's extraction of it: 69 of 239 such cells out,
+# setup from -36.5 to -13.1 ps at SS (TNS -960.8 to -29.7 ps) and hold
+# unchanged at -6.4 ps at FF, with the merged nets not yet routed again
+source eco/delay_trim.tcl
+trim_delay_cells $eco_setup_margin [expr {$eco_hold_margin + 10}]
