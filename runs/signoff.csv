@@ -31,19 +31,19 @@ blt_slice-prod,timed_endpoints,27780
 blt_slice-prod,wire_length_um,332093
 zouk_blt,bench_latency_cycles,8
 zouk_blt,bench_well_frames_per_cycle,1
-zouk_blt,cell_area_um2,5819.49
-zouk_blt,core_area_um2,210605
-zouk_blt,die_area_um2,212702
-zouk_blt,excepted_endpoints,1408
+zouk_blt,cell_area_um2,6082.24
+zouk_blt,core_area_um2,210623
+zouk_blt,die_area_um2,212720
+zouk_blt,excepted_endpoints,1456
 zouk_blt,exceptions,10
-zouk_blt,hold_slack_ns,0.004649
+zouk_blt,hold_slack_ns,0.005043
 zouk_blt,max_delays_ns,28.834
 zouk_blt,period_ns,1.111
-zouk_blt,power_mw,627.721
-zouk_blt,setup_slack_ns,0.021713
-zouk_blt,synth_cells,18287
+zouk_blt,power_mw,631.043
+zouk_blt,setup_slack_ns,0.014098
+zouk_blt,synth_cells,18303
 zouk_blt,timed_endpoints,30210
-zouk_blt,wire_length_um,715328
+zouk_blt,wire_length_um,730951
 zouk_blt-prod,bench_latency_cycles,8
 zouk_blt-prod,bench_well_frames_per_cycle,1
 zouk_blt-prod,cell_area_um2,5907.03
