@@ -171,10 +171,19 @@ top's figures to ``runs/signoff.csv`` (wire length 730,951 um, cell area
 What was not run or not read
 ----------------------------
 
-- The own checks after ``top_channels`` (the IR split, flat timing and
-  skew across the hierarchy, four-state simulation and scan shift of the
-  top) were running when this record was written; their verdicts are
-  not in it.
+- Of the own checks after ``top_channels``: the IR split passes (0.734%
+  at the slices' pins, 0.323% at the top's own cells, sum 1.536% of
+  3.0%). Flat timing across the hierarchy (``scripts/flat/run.sh``, 848 s)
+  FAILS: setup +1.2 ps and hold +5.6 ps at SS pass, but hold at FF reads
+  -4.8 ps in function mode (TNS -46.1 ps) and -9.7 ps in shift mode (TNS
+  -234.8 ps), and the sample-clock spread across the hierarchy is 139.5 ps
+  at SS (575.1 ps at ``u_slice_7/u_input_stage.pin_out_data[25]`` to
+  714.6 ps at ``u_slice_4/u_swapper.g_chunk[0].chunk_q[3]``) and 110.3 ps
+  at FF, against the specification's 100 ps (88.2 ps at SS on 95538e6).
+  Not traced: the closure's 1,177 clock pads in front of early registers
+  (291, 876 and 10 in the first three rounds) are one candidate, not
+  shown. The four-state simulation and scan shift of the top were
+  running when this record was written; their verdicts are not in it.
 - The production top: ``make build/zouk_blt_prod/final.odb``, started
   beside the sign-off, began the production slice's ECO again, since its
   round keys hash every ``eco/*.tcl`` and make judged its scripts by date
