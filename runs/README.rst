@@ -720,8 +720,8 @@ derate.
      - 0
      - 21,077
      - Make signoff of 75c9536: the slice's closure rounds and leaf driver move in make
-   * - blt_slice
-     - production ECO of the slice of 62a187b, three rounds with the hold mend: ``signoff run --record``
+   * - blt_slice-prod
+     - production ECO of the slice of 62a187b, three rounds with the hold mend, and again on the build of 02337e1 (the same layout byte for byte): ``signoff run --record``
      - +36.1
      - 0
      - +2.1

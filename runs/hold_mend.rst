@@ -226,14 +226,75 @@ finished. The build folder keeps each finished stage, and make takes up
 from the first one whose inputs' content changed or that has no
 database.
 
+The build of 02337e1
+--------------------
+
+A fresh clone of 02337e1 (cbc9a1c's scripts; the later commits change only
+documents) on the same build folder as above, ``THREADS=8``, an empty
+``HOME``, from 01:03. make took every finished stage by its content, and
+ran again what it judges by date or what had not finished.
+
+The production slice ran its three rounds again, since make judges its
+ECO's scripts by date and each round's key hashes ``eco/hold_mend.tcl``,
+which cbc9a1c changed: 3,138 s at 8 threads, beside the top's closure. Each
+round's ``hold_mend:`` lines read 0 endpoints under the 3 ps margin after
+the hold repair, and the rounds' ``eco_final`` lines read +36.1 / +3.0,
++36.5 / +3.0 and +36.5 / +3.1 ps, as before. Its ``final.def`` and
+``final.v``, its abstract and its nine timing views are byte for byte
+those of the build of 62a187b (``cmp``). ``scripts/signoff.sh slice_prod``
+(make's ``signoff-slice_prod``; the command run 1,506 s at 8 jobs, beside
+the top's closure) read the same as above: SIGNOFF OPEN, 28 passed, open
+only on the pending electrical row's 5 pins; setup +36.1 ps, hold
++2.1 ps; the four own checks pass with the same figures; ``--record`` left
+``runs/signoff.csv`` unchanged.
+
+The top's closure ran its four rounds (13,942 s at 8 threads, from the
+closure stage's database; ``eco_final`` on each round's own extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - cells added / resized / moved
+     - setup / hold after its route
+   * - 1
+     - 2,272 / 290 / 66
+     - -30.0 / -16.1 ps
+   * - 2
+     - 1,414 / 44 / 8
+     - +5.3 / -3.7 ps
+   * - 3
+     - 207 / 9 / 2
+     - +8.8 / +4.6 ps
+   * - 4
+     - 19 / 5 / 1
+     - +15.8 / +4.9 ps, 0 router violations
+
+These are the figures of the top of ddf2341 round by round
+(``runs/zouk_blt_delay_trim.rst``), whose sign-off read setup +14.1 ps
+and hold +5.0 ps; this top's own ``signoff run`` was not repeated.
+
+The production top's ECO started at 04:58 on that top and the production
+slice's views. Its first round's hold repair left no endpoint under the
+3 ps margin (``hold_mend: 0 endpoints under the hold margin of 3 ps after
+the hold repair``), and the round added 770 cells, resized 4 and moved 2,
+changing 1,296 nets. Its detailed route stopped once at
+``u_ahb_regs.status_copy[236]/D`` (DRT-1231, a pin without access point)
+and started again in a new session, as ``eco/eco.mk`` provides.
+
 Not run or not shown
 --------------------
 
-- The production top of cbc9a1c has not been built, so no change has
-  been seen at the level whose sign-off failed, nor which of the two ways
-  above left its two endpoints under the margin.
-- The engineering slice's ``signoff run`` was not repeated: its stage
-  inputs are 75c9536's but for ``eco/eco.tcl``'s lines that act in the
-  production stepping only, and its closure ended at the same figures. The engineering top of this build was not finished.
+- The production top with the mend had not finished at landing: on the
+  build of 02337e1 its first round's route was running, and its later
+  rounds, its GDS, its sign-off and its own checks had not started. So no
+  production top with these changes has been signed off, and which of
+  the two ways above left the two endpoints of 26c4538 under the margin
+  is not shown.
+- The engineering slice's and the engineering top's ``signoff run`` were
+  not repeated: their stage inputs are those of 75c9536 and ddf2341 but
+  for ``eco/eco.tcl``'s lines that act in the production stepping only,
+  and their closures ended at the same figures. The engineering top's GDS
+  of this build was not written.
 - The mend leaves a state macro's data pin under the margin where one
   HB1xp67 breaks the pin's limits; it tries no other cell.
