@@ -280,14 +280,23 @@ slice's views. Its first round's hold repair left no endpoint under the
 the hold repair``), and the round added 770 cells, resized 4 and moved 2,
 changing 1,296 nets. Its detailed route stopped once at
 ``u_ahb_regs.status_copy[236]/D`` (DRT-1231, a pin without access point)
-and started again in a new session, as ``eco/eco.mk`` provides.
+and started again in a new session, as ``eco/eco.mk`` provides, and
+ended with 0 violations. The round's own extraction after its route
+(``eco_final``) read setup -6.4 ps (``sti_data[518]`` to
+``g_port[4].u_sti.skid_data[6]/D``) and hold -2.8 ps (TNS -6.6 ps; the
+round's reports list the setup paths only, so the hold endpoints are not
+named), against +15.8 / -0.1 ps at its start: the route, not the repair,
+took this round under its margins, the second of the two ways above. The
+second round started at 06:50 and was running at landing; by 62a187b up to
+two more rounds follow while the last one reads setup under 0 ps or hold
+under 2 ps.
 
 Not run or not shown
 --------------------
 
 - The production top with the mend had not finished at landing: on the
-  build of 02337e1 its first round's route was running, and its later
-  rounds, its GDS, its sign-off and its own checks had not started. So no
+  build of 02337e1 its second round was running, and its GDS, its
+  sign-off and its own checks had not started. So no
   production top with these changes has been signed off, and which of
   the two ways above left the two endpoints of 26c4538 under the margin
   is not shown.
