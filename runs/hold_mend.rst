@@ -286,16 +286,22 @@ ended with 0 violations. The round's own extraction after its route
 ``g_port[4].u_sti.skid_data[6]/D``) and hold -2.8 ps (TNS -6.6 ps; the
 round's reports list the setup paths only, so the hold endpoints are not
 named), against +15.8 / -0.1 ps at its start: the route, not the repair,
-took this round under its margins, the second of the two ways above. The
-second round started at 06:50 and was running at landing; by 62a187b up to
-two more rounds follow while the last one reads setup under 0 ps or hold
-under 2 ps.
+took this round under its margins, the second of the two ways above.
+
+The second round (from 06:50) read the same way: its hold repair again
+left no endpoint under 3 ps (the mend found none), it added 153 cells and
+resized 7, its route ended with 0 violations, and its own extraction read
+setup +5.4 ps and hold -0.3 ps (TNS -0.3 ps). By 62a187b the build then
+started a third round (from about 07:45), which was running at landing;
+a fourth may follow. On this top the route of each round has so far taken
+hold 3 ps or more below what the repair left; whether the two further
+rounds that 62a187b allows bring it to 2 ps or more is not known.
 
 Not run or not shown
 --------------------
 
 - The production top with the mend had not finished at landing: on the
-  build of 02337e1 its second round was running, and its GDS, its
+  build of 02337e1 its third round was running, and its GDS, its
   sign-off and its own checks had not started. So no
   production top with these changes has been signed off, and which of
   the two ways above left the two endpoints of 26c4538 under the margin
