@@ -96,18 +96,20 @@ proc timing_summary {stage} {
   report_worst_slack -max >> $file
   report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 >> $file
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
-  path_summary $reports/$stage.paths.txt
+  path_summary $reports/$stage.paths.txt max
   report_worst_slack -min >> $file
   report_tns -min >> $file
+  report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 >> $file
+  path_summary $reports/$stage.hold_paths.txt min
   puts [format "%s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $stage \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
     [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
 }
 
-# worst register to register paths, one line each, by register name
-proc path_summary {file} {
+# worst paths, setup (max) or hold (min), one line each, by start and end
+proc path_summary {file path_delay} {
   set out [open $file w]
-  foreach path [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 -sort_by_slack] {
+  foreach path [find_timing_paths -path_delay $path_delay -group_path_count 400 -endpoint_path_count 1 -sort_by_slack] {
     set from [get_full_name [get_property $path startpoint]]
     set to [get_full_name [get_property $path endpoint]]
     puts $out [format "%8.1f  %s  ->  %s" [sta::time_sta_ui [$path slack]] $from $to]
