@@ -69,7 +69,7 @@ proc split_slow_clock_nets {limit sink_limit buffer_cell {port_nets 0} {far_limi
       puts "clock_split: $name is a port's net with loads other than the tree's buffers ([join $kinds {, }]), and stays"
       continue
     }
-    if {[llength $loads] < ($from_port ? 2 : 4)} {
+    if {[llength $loads] < ($from_port || !$leaf ? 2 : 4)} {
       puts "clock_split: $name has [llength $loads] loads ([join $kinds {, }]), and stays"
       continue
     }
@@ -107,11 +107,29 @@ proc split_slow_clock_nets {limit sink_limit buffer_cell {port_nets 0} {far_limi
       lappend ranked [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $term $x $y]
     }
     set ranked [lsort -real -index 0 $ranked]
-    # the widest gap in distance from the driver, leaving two loads or more
-    # on each side
+    # the widest gap in distance from the driver. A leaf net keeps two loads
+    # or more on the driver's side; a net of the tree's buffers may keep one,
+    # or none where all its loads lie beyond a gap from the driver. On the
+    # slice of 75c9536 the BUFx24 of clknet_4_0__leaf_sample_clk_regs drove
+    # seven BUFx12f at 5.7, 23.5, 28.9, 34.5, 36.1, 38.5 and 43.4 um
+    # (Manhattan), and four of the far six read 92 to 97 ps at SS on
+    # sign-off's extraction; with two loads kept near, the widest gap left was
+    # 7.1 um and the net stayed. Likewise a tree net of two or three loads
+    # with one far (clknet_1_0__leaf_sample_clk of 9fdade7's slice, 106.4 ps
+    # at 55 um) takes a buffer in front of the far one
     set cut -1
     set widest 0
-    for {set k 1} {$k < [llength $ranked] - 1} {incr k} {
+    set first_gap [expr {$leaf ? 1 : -1}]
+    for {set k $first_gap} {$k < [llength $ranked] - 1} {incr k} {
+      if {$k < 0} {
+        # the gap between the driver and the nearest load
+        set gap [lindex $ranked 0 0]
+        if {$gap > $widest} {
+          set widest $gap
+          set cut 0
+        }
+        continue
+      }
       set gap [expr {[lindex $ranked [expr {$k + 1}] 0] - [lindex $ranked $k 0]}]
       if {$gap > $widest} {
         set widest $gap
