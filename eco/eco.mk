@@ -50,25 +50,25 @@ eco_views = $(if $(filter zouk_blt,$(1)),$(wildcard build/blt_slice/blt_slice*.l
 define run_eco
 	@mkdir -p $(2)
 	@echo "$(1) ECO in $(2) at $(THREADS) threads, $(4) rounds$(if $(6), and up to $(6) more)"
-	@start=$$(date +%s); start_db=$(if $(5),$(5),build/$(1)/final.odb); origin=; round=0; last=$(4); \
+	@start=$$(date +%s); start_db=$(if $(5),$(5),build/$(1)/final.odb); origin=; round=0; last=$(4); mend_only=; \
 	while [ $$round -lt $$last ]; do \
 	  round=$$((round + 1)); \
 	  dir=$(2)/round$$round; mkdir -p $$dir; \
 	  key=$$( { sha256sum < $$start_db; cat eco/*.tcl flow/common/*.tcl flow/common/*.py flow/$(1)/*.tcl constraints/$(1)*.sdc $(call eco_views,$(1)) | sha256sum; \
-	    echo "$(3) $(THREADS) $$round $$origin"; } | sha256sum | cut -c1-64 ); \
+	    echo "$(3) $(THREADS) $$round $$origin $$mend_only"; } | sha256sum | cut -c1-64 ); \
 	  if [ -f $$dir/final.odb ] && [ -f $$dir/done ] && [ "$$(cat $$dir/done)" = "$$key" ]; then \
 	    echo "round $$round: taken from the folder, whose done file holds this round's key"; \
 	  else \
 	    rm -f $$dir/done; \
 	    LEVEL=$(1) THREADS=$(THREADS) DATABASE=$$start_db SPEF=$$dir/start.spef \
 	      $(OPENROAD) eco/extract.tcl > $$dir/extract.log 2>&1 || { tail -20 $$dir/extract.log; exit 1; }; \
-	    LEVEL=$(1) THREADS=$(THREADS) ECO_START=$$start_db ECO_SPEF=$$dir/start.spef ECO_OUT=$$dir ECO_ROUND=$$round ECO_ORIGIN_CELLS=$$origin $(3) \
+	    LEVEL=$(1) THREADS=$(THREADS) ECO_START=$$start_db ECO_SPEF=$$dir/start.spef ECO_OUT=$$dir ECO_ROUND=$$round ECO_ORIGIN_CELLS=$$origin ECO_MEND_ONLY=$$mend_only $(3) \
 	      $(OPENROAD) eco/eco.tcl > $$dir/eco.log 2>&1 || { tail -20 $$dir/eco.log; exit 1; }; \
 	    $(call eco_route,$(1),$$dir,$(3)); \
 	    echo "$$key" > $$dir/done; \
 	  fi; \
 	  echo "round $$round: $$(grep -h '^eco: [0-9]* cells added' $$dir/eco.log)"; \
-	  grep -h "^eco_start\|^eco_final\|router violations" $$dir/eco.log $$dir/route.log || true; \
+	  grep -h "^eco_start\|^eco_final\|router violations\|^hold_mend: [0-9]" $$dir/eco.log $$dir/route.log || true; \
 	  start_db=$$dir/final.odb; origin=$(2)/round1/start_cells.txt; \
 	  $(if $(6),$(call eco_more_rounds,$(4),$(6))) \
 	done; \
@@ -78,18 +78,26 @@ endef
 
 # the production stepping takes one more round, up to $(2) more than its
 # $(1), while the last round's own extraction after its route reads setup
-# under 0 ps or hold under 2 ps at either corner: a round's repair sees
-# only estimated wires on the nets that it changes, and its route is timed
-# only after it. That extraction read hold 0.2 ps above sign-off's on the
-# production top of b02246c (runs/zouk_blt_eco.rst) and 1.0 ps above on an
-# input port's path of the production slice in runs/hold_mend.rst, so 2 ps
-# leaves room for it. A round with no
-# eco_final line stops the build
+# under 0 ps, a data pin over the electrical limits, or hold under 2 ps at
+# either corner: a round's repair sees only estimated wires on the nets
+# that it changes, and its route is timed only after it. That extraction
+# read hold 0.2 ps above sign-off's on the production top of b02246c
+# (runs/zouk_blt_eco.rst) and 1.0 ps above on an input port's path of the
+# production slice in runs/hold_mend.rst, so 2 ps leaves room for it. Where
+# setup and the electrical limits are met and only hold is short, the round
+# takes the hold mend alone (ECO_MEND_ONLY): on the production top of
+# 02337e1 the first two rounds' repairs left no endpoint under their 3 ps
+# hold margin, and their routes then read hold -2.8 and -0.3 ps, so a
+# further full round would again route a repair's changes untimed. A round
+# with no eco_final or eco_final_electrical line stops the build
 define eco_more_rounds
 if [ $$round -eq $$last ] && [ $$last -lt $$(( $(1) + $(2) )) ]; then \
-	    awk '/^eco_final:/ { seen = 1; setup = $$4 + 0; hold = $$11 + 0 } END { if (!seen) exit 2; exit !(setup >= 0 && hold >= 2) }' $$dir/route.log; meets=$$?; \
-	    [ $$meets -ne 2 ] || { echo "no eco_final line in $$dir/route.log"; exit 1; }; \
-	    if [ $$meets -ne 0 ]; then last=$$((last + 1)); echo "round $$round: setup under 0 ps or hold under 2 ps on its own extraction: one more round"; fi; \
+	    awk '/^eco_final:/ { seen = 1; setup = $$4 + 0; hold = $$11 + 0 } /^eco_final_electrical:/ { counted = 1; data = $$2 + 0 } \
+	      END { if (!seen || !counted) exit 2; if (setup < 0 || data > 0) exit 3; exit !(hold >= 2) }' $$dir/route.log; verdict=$$?; \
+	    [ $$verdict -ne 2 ] || { echo "no eco_final or eco_final_electrical line in $$dir/route.log"; exit 1; }; \
+	    mend_only=; \
+	    if [ $$verdict -eq 3 ]; then last=$$((last + 1)); echo "round $$round: setup under 0 ps or a data pin over the electrical limits on its own extraction: one more round"; fi; \
+	    if [ $$verdict -eq 1 ]; then last=$$((last + 1)); mend_only=1; echo "round $$round: hold under 2 ps on its own extraction: one more round, of the hold mend alone"; fi; \
 	  fi;
 endef
 

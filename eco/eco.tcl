@@ -140,6 +140,15 @@ if {$eco_closure} {
 # size up their BUFx2 input buffer within 1 um (sti_data[697] to
 # g_port[5].u_sti.out_data[57] at -19.9 ps)
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+# a round of the production stepping that takes the hold mend alone
+# (ECO_MEND_ONLY, set by eco/eco.mk where the last round met setup and the
+# electrical limits on its own extraction but read hold under 2 ps): no
+# repair_design and no setup or hold repair, whose changes its route would
+# time only after it, so that only the endpoints' own nets are routed again
+set eco_mend_only [expr {!$eco_closure && [info exists ::env(ECO_MEND_ONLY)] && $::env(ECO_MEND_ONLY) ne ""}]
+if {$eco_mend_only} {
+  puts "eco: round $eco_round takes the hold mend alone"
+}
 set free_delay_cells [expr {$eco_closure && $eco_round >= 3}]
 # the top's long wires: sized on global-route estimates, BUFx2 and BUFx3
 # wire buffers of the production top of 20d75df read up to 118.7 ps at
@@ -320,14 +329,18 @@ if {$eco_closure} {
   set kept_nets [keep_clean_nets]
   puts "eco: [llength $kept_nets] nets that meet the electrical limits on the extraction kept from repair_design"
 }
-repair_design -slew_margin $eco_slew_margin -cap_margin 10
+if {!$eco_mend_only} {
+  repair_design -slew_margin $eco_slew_margin -cap_margin 10
+}
 foreach net $kept_nets {
   $net setDoNotTouch 0
 }
 if {$free_delay_cells} {
   unset_dont_use $delay_cells
 }
-repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_buffer_removal
+if {!$eco_mend_only} {
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_buffer_removal
+}
 # with the delay cells free, the repair's threshold-voltage swaps took them
 # for buffers: in the third closure round of 6cb3fb6 six BUFx3 wire buffers
 # on u_slice_1/scan_out[1] to scan_out[5] became HB3xp67 (setup -10.8 to
@@ -355,7 +368,9 @@ if {$wire_buffer_barred ne {}} {
   unset_dont_use $wire_buffer_barred
 }
 unset_dont_use $hold_cells
-if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $hold_setup_margin -skip_buffer_removal} message]} {
+if {$eco_mend_only} {
+  puts "eco: no hold repair in a round of the hold mend alone"
+} elseif {[catch {repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $hold_setup_margin -skip_buffer_removal} message]} {
   puts "eco: hold repair stopped: $message"
 }
 # the production stepping: endpoints that the hold repair leaves under its

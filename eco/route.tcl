@@ -65,4 +65,33 @@ foreach corner {SS FF} {
 align_port_budgets SS FF
 timing_summary eco_final
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_final.electrical.rpt
+# the pins over the limits, on data nets and on the clock tree's nets apart:
+# the production stepping takes one more round for a data pin
+# (eco/eco.mk), while its ECO may not touch the tree
+proc electrical_pins {} {
+  utl::redirectStringBegin
+  report_check_types -max_slew -max_capacitance -violators -no_line_splits
+  set text [utl::redirectStringEnd]
+  set pins {data {} clock {}}
+  set parsed 0
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line match name]} continue
+    incr parsed
+    set pin [get_pins -quiet $name]
+    if {$pin ne {}} {
+      set kind [expr {[sta::is_clock $pin] ? "clock" : "data"}]
+    } elseif {[get_ports -quiet $name] ne {}} {
+      set kind data
+    } else {
+      error "eco: $name of the electrical report is neither a pin nor a port"
+    }
+    dict set pins $kind [lsort -unique [concat [dict get $pins $kind] [list $name]]]
+  }
+  if {$parsed != [regexp -all {\(VIOLATED\)} $text]} {
+    error "eco: [regexp -all {\(VIOLATED\)} $text] electrical violations reported, $parsed parsed"
+  }
+  return $pins
+}
+set over [electrical_pins]
+puts "eco_final_electrical: [llength [dict get $over data]] data pins and [llength [dict get $over clock]] clock pins over the slew or capacitance limits"
 puts "eco: $markers router violations"
