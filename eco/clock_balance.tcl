@@ -13,7 +13,18 @@
 #    on the slices' branches) come out where that brings the latest slice
 #    pin earlier and leaves no slice pin more than 5 ps before the earliest
 #    one (remove_slice_pads, before the incremental global route).
-# 2. Every register of the top whose clock arrives more than the window
+# 2. Every slice whose clock pin, as planned after step 1, arrives a pad's
+#    delay or more before the latest slice pin gets pads in front of that
+#    pin, as many as bring it nearest the latest (pad_early_slices). Step 1
+#    only takes pads out: on the top of ddf2341 the spread across the
+#    hierarchy read 139.5 ps at SS, from 575.1 ps inside u_slice_7 to
+#    714.6 ps inside u_slice_4, against 88.2 ps on 95538e6, where the balance
+#    had brought the slices' pins within 15.4 ps of each other and both ends
+#    lay inside slices (runs/signoff_grid_balance.rst); a slice's registers
+#    spread some 73 ps behind its pin on their own, so the pins may differ
+#    by little more than a pad. A pad that a later round finds too much
+#    comes out by step 1, since it bears the same name.
+# 3. Every register of the top whose clock arrives more than the window
 #    before the latest register of the hierarchy (the slices' registers at
 #    their pin plus the view's max_clock_tree_path at SS) gets one or two
 #    buffers in front of its clock pin (pad_early_registers).
@@ -152,6 +163,41 @@ proc ::clock_balance::late_derate {} {
   return $value
 }
 
+# the slices whose clock pin arrives a step or more before the latest slice
+# pin take buffers in front of it, up to three; the planned arrivals move
+# by a step a buffer
+proc pad_early_slices {step buffer_cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set latest [tcl::mathfunc::max {*}[dict values $::clock_balance::slice_arrivals]]
+  set padded 0
+  set pads 0
+  dict for {name arrival} $::clock_balance::slice_arrivals {
+    set count [expr {min(3, int(floor(($latest - $arrival) / double($step) + 0.5)))}]
+    if {$count <= 0} continue
+    set term [[$block findInst $name] findITerm sample_clk]
+    lassign [$term getAvgXY] found x y
+    if {!$found} {
+      error "clock_balance: no shape of $name/sample_clk"
+    }
+    set pin [get_pins $name/sample_clk]
+    for {set k 0} {$k < $count} {incr k} {
+      set buffer [sta::sta_to_db_inst [insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin -buffer_cell $buffer_cell \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name clock_pad_slice -net_name clock_pad_slice_net]]
+      if {$buffer eq "NULL" || [[$buffer findITerm Y] getNet] eq "NULL"} {
+        error "clock_balance: no buffer was inserted in front of $name/sample_clk"
+      }
+      [[$buffer findITerm Y] getNet] setSigType CLOCK
+      incr pads
+    }
+    dict set ::clock_balance::slice_arrivals $name [expr {$arrival + $count * $step}]
+    puts [format "clock_balance: %s at %.1f ps takes %d pads, planned %.1f ps (latest slice pin %.1f ps)" \
+      $name $arrival $count [expr {$arrival + $count * $step}] $latest]
+    incr padded
+  }
+  return $pads
+}
+
 # the top's registers more than the window before the hierarchy's latest
 # register get buffers in front of their clock pins, one per step that
 # they lack, two at most
@@ -195,6 +241,12 @@ proc pad_early_registers {window step buffer_cell} {
   }
   puts [format "clock_balance: latest register %.1f ps (slices %.1f, top %.1f); %d registers of the top before %.1f ps got %d pads (earliest %.1f ps at %s)" \
     $latest $slice_latest $top_latest $padded $low $pads [lindex $registers 0 0] [lindex $registers 0 2]]
+  # the spread across the hierarchy as planned: the slices' registers at their
+  # pins plus the view's insertion, the top's no earlier than the window
+  set slice_earliest [expr {[tcl::mathfunc::min {*}[dict values $::clock_balance::slice_arrivals]] + $minimum * [::clock_balance::late_derate]}]
+  set earliest [expr {min($slice_earliest, max($low, [lindex $registers 0 0]))}]
+  puts [format "clock_balance: planned spread across the hierarchy %.1f ps (%.1f to %.1f ps; slices' earliest %.1f ps)" \
+    [expr {$latest - $earliest}] $earliest $latest $slice_earliest]
   return $pads
 }
 

@@ -237,6 +237,7 @@ if {$eco_closure} {
 }
 
 if {$eco_closure && $level eq "zouk_blt"} {
+  puts "eco: [pad_early_slices 25 [cell_name BUFx4]] clock pads in front of early slices' clock pins"
   puts "eco: [pad_early_registers 92 25 [cell_name BUFx4]] clock pads in front of early registers"
 }
 
