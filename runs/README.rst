@@ -729,6 +729,15 @@ derate.
      - 0
      - 21,077
      - The production stepping's hold: a mend after the repair, and more rounds
+   * - blt_slice
+     - the build of c787ece from an empty build folder (tree nets split with one load near): ``signoff run --record``
+     - +48.8
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 21,077
+     - The build of c787ece: every level from an empty build folder
 
 The slice figures come from the RTL as synthesised at each run, which still
 changed between runs (38,672 cells in the first, 31,578 in the last). The
@@ -748,6 +757,6 @@ the stage says so; the signoff rows of 07b0658 are the runs recorded in
 ``runs/signoff.csv`` (earlier builds' records are in its history). The
 slices of 9fdade7 were recorded by that build, whose top did not reach
 sign-off, so ``runs/signoff.csv`` keeps 07b0658's record and the rows of
-9fdade7 come from the runs' own summaries. The build of 75c9536 recorded
-both slices in ``runs/signoff.csv``, whose top rows are still 07b0658's
-until a top of that build is signed off. Overflow is the global route's count of gcells.
+9fdade7 come from the runs' own summaries. The build of c787ece recorded
+the slice in ``runs/signoff.csv``, whose other rows are still those of
+earlier builds until a layout of this build is signed off. Overflow is the global route's count of gcells.

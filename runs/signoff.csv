@@ -1,19 +1,19 @@
 name,figure,value
 blt_slice,bench_latency_cycles,8
 blt_slice,bench_well_frames_per_cycle,1
-blt_slice,cell_area_um2,5918.42
+blt_slice,cell_area_um2,5914.32
 blt_slice,core_area_um2,20454.4
 blt_slice,die_area_um2,21076.9
 blt_slice,excepted_endpoints,8
 blt_slice,exceptions,3
-blt_slice,hold_slack_ns,0.005157
+blt_slice,hold_slack_ns,0.005798
 blt_slice,max_delays_ns,11.111
 blt_slice,period_ns,1.111
-blt_slice,power_mw,76.387
-blt_slice,setup_slack_ns,0.036301
+blt_slice,power_mw,76.3773
+blt_slice,setup_slack_ns,0.048812
 blt_slice,synth_cells,31514
 blt_slice,timed_endpoints,27780
-blt_slice,wire_length_um,332145
+blt_slice,wire_length_um,331805
 blt_slice-prod,bench_latency_cycles,8
 blt_slice-prod,bench_well_frames_per_cycle,1
 blt_slice-prod,cell_area_um2,5938.04
