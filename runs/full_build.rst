@@ -134,9 +134,9 @@ setup +48.5 ps and hold +0.8 ps under the production constraints on its
 own extraction; its hold repair left no endpoint under the 3 ps margin
 (``hold_mend: 0 endpoints under the hold margin of 3 ps after the hold
 repair``), and it added 176 cells, resized 28 and moved 6 (largest
-0.054 um). Its route was still iterating over its last router markers
-when this record was written, so the production slice of this build has
-no layout and no sign-off yet.
+0.054 um). Its route, one session so far, was still iterating over its
+last two router markers when this record was written, so the production
+slice of this build has no layout and no sign-off yet.
 
 The top
 -------
@@ -144,10 +144,16 @@ The top
 ``make build/zouk_blt/final.gds``, at a lower priority than the runs
 beside it, from 18:32, on the new slice's views. Stage times at 8 threads:
 floorplan 19 s, global placement 466 s, resize 857 s, detailed placement
-29 s, clock tree 105 s; the global route was running when this record was
-written. The clock tree stage read setup -134.4 ps and hold -99.6 ps on
-placement estimates (``cts:`` in the stage's log), which the global route
-stage's repair takes up.
+29 s, clock tree 105 s, global route 1,504 s; the detailed route was
+running when this record was written. The clock tree stage read setup
+-134.4 ps and hold -99.6 ps on placement estimates (``cts:`` in the stage's
+log); the global route stage, with no gcell over after its route and its
+repair, read setup +7.1 ps and hold -6.7 ps (TNS -20.8 ps) on the
+global-route estimate. On the tree stage's placement estimates, in a
+session outside make, no clock pin of the top read over 90 ps at SS; the
+two over 80 ps were ``clock_pad_101/A`` (84.5 ps, on
+``clknet_1_0__leaf_clock_south_tap_2_1_net``) and ``clock_pad_129/A``
+(80.4 ps).
 
 Not run or not shown
 --------------------
